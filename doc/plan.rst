@@ -1,0 +1,308 @@
+Plan of dba_sched
+=================
+
+``dba_sched`` is the upstream bandwidth scheduler of one 50G-PON OLT port, in
+ASAP7 at 850 MHz. The chip carries eight copies. This plan is the block's
+specification: its units, memories, clocks, floorplan and budgets. What is
+seen at the ports and registers is specified in the interface document
+(``doc/interface.rst``), which this plan does not repeat.
+
+Revision A0 is built from this plan with spare cells in place. Revision B0
+adds two changes in metal only (see `Revision B0`_).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Job
+   * - ``dba_sched``
+     - Top. Reset synchronizers, the units, output gating with the
+       synchronized resets, scan ports.
+   * - ``dba_frame``
+     - Frame timer. Holds ``now``, starts the sweep at ``frame_sync``,
+       raises the cutoff, and decides between a map and a skipped frame.
+   * - ``dba_intake``
+     - Report intake. One report at a time: reads configuration and state,
+       writes state, and hands an insert to the heap.
+   * - ``dba_credit``
+     - Credit sweep. Four T-CONTs a pass, one in each bank.
+   * - ``dba_heap``
+     - Deadline heap with ``dba_heap_root``, ``dba_heap_flop_level`` and
+       ``dba_heap_sram_level``. Arbitrates its three sources at the root.
+   * - ``dba_split``
+     - Grant splitter. Pops, sizes each grant against the capacity loop,
+       charges state, puts entries back, and closes the map.
+   * - ``dba_map``
+     - Map builder. Two map buffers, and the stream on the allocation link.
+   * - ``dba_tcont_mem``
+     - The eight T-CONT banks and the burst table, their arbitration
+       between intake, sweep, splitter and APB, and their clearing after
+       reset.
+   * - ``dba_regs``
+     - APB4 completer on ``pclk``. Holds an access and carries it across
+       to the core.
+   * - ``dba_regs_core``
+     - Core registers, counters, and window accesses to ``dba_tcont_mem``.
+   * - ``dba_sram_*``
+     - One wrapper for each macro type.
+   * - ``dba_clock_gate``, ``dba_sync``, ``dba_reset_sync``
+     - Clock gate, two-flop data synchronizer, reset synchronizer.
+
+Every unit takes ``clk`` (or ``pclk``) and a synchronous active-low reset
+``rst_n`` from its domain's synchronizer. Clock gates take ``scan_en`` on
+their test enable.
+
+Unit connections
+~~~~~~~~~~~~~~~~
+
+The units meet on the following signals. All are registered at their source
+unless stated. Widths follow the interface document.
+
+Frame timer (``dba_frame``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``frame_sync``, ``enable``, ``cutoff[16:0]``
+     - in
+     - Port and registers.
+   * - ``now[11:0]``
+     - out
+     - Time base. ``now[0]`` is the frame parity *p*.
+   * - ``sweep_start``
+     - out
+     - One-cycle pulse after each ``frame_sync`` once no map is being built.
+   * - ``sweep_busy``
+     - in
+     - From ``dba_credit``.
+   * - ``intake_hold``
+     - out
+     - High from the ``frame_sync`` edge until the sweep ends, and from the
+       cutoff edge until ``map_busy`` falls.
+   * - ``cutoff_passed``
+     - out
+     - High from the cutoff (taken or skipped) until the next
+       ``frame_sync``.
+   * - ``intake_idle``
+     - in
+     - No report in process and no insert pending other than one waiting
+       at a full heap.
+   * - ``buffer_free``
+     - in
+     - From ``dba_map``: a map buffer is free.
+   * - ``map_start``
+     - out
+     - One-cycle pulse: build a map now.
+   * - ``map_busy``
+     - in
+     - From ``dba_split``: a map is being built, or entries are being put
+       back.
+   * - ``skip``
+     - out
+     - One-cycle pulse for ``SKIP_COUNT``.
+
+Heap (``dba_heap``). An entry is 28 bits: deadline in 27:16, T-CONT index
+in 15:6, flags in 5:0 with bit 0 valid. The root takes requests only in
+fixed two-cycle slots, marked by a free-running phase bit, so that any two
+operations enter an even number of cycles apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``split_valid``, ``split_op[1:0]``, ``split_entry[27:0]``,
+       ``split_ready``
+     - in, in, in, out
+     - Operation from the splitter: 0 insert, 1 pop, 2 pop and reinsert.
+   * - ``intake_valid``, ``intake_entry``, ``intake_ready``
+     - in, in, out
+     - Insert from intake.
+   * - ``sweep_valid``, ``sweep_entry``, ``sweep_ready``
+     - in, in, out
+     - Insert from the sweep.
+   * - ``insert_block``
+     - in
+     - Holds the intake and sweep ports (``map_busy``).
+   * - ``pop_valid``, ``pop_entry[27:0]``
+     - out
+     - The entry taken by a pop, in the cycle after the accepting edge.
+   * - ``count[9:0]``, ``full``
+     - out
+     - Entries held, counting every accepted operation.
+   * - ``init_done``
+     - out
+     - The SRAM levels are cleared.
+
+A ``*_ready`` is high in a cycle whose closing edge accepts that port's
+request: in a slot, for the first port by priority (splitter, intake,
+sweep) whose request can be served. An insert is not served at a full heap,
+and a pop not at an empty one.
+
+T-CONT memories (``dba_tcont_mem``). Each of the four clients (splitter,
+sweep, APB, intake, in this priority) has ``req`` and ``gnt``. A grant is
+held until its ``req`` falls, so an operation of several accesses is atomic.
+While granted, a client drives, for each of the four configuration banks
+and the four state banks, ``ce``, ``we``, ``addr[7:0]`` and ``wdata[63:0]``,
+and for the burst table ``ce``, ``we``, ``addr[7:0]`` and ``wdata[31:0]``.
+Read data of every bank is shared by all clients and valid in the cycle after
+a read (``ce`` high, ``we`` low). Bank *b* holds T-CONTs whose index has
+bits 1:0 equal to *b*, at address bits 9:2 of the index.
+
+Splitter to map builder: ``alloc_valid`` with ``alloc_data[63:0]`` writes
+the next allocation of the map under construction. ``map_close`` is a pulse
+after the last allocation. ``dba_map`` counts the allocations itself and
+streams the empty-map beat when there are none.
+
+Registers: ``dba_regs`` raises ``req`` with ``addr[15:0]``, ``write``,
+``wdata[31:0]`` and ``strb[3:0]`` held until ``ack`` rises. ``dba_regs_core``
+raises ``ack`` with ``rdata[31:0]`` and ``err`` held until ``req`` falls,
+then lowers ``ack``. Both sides synchronize the other's level through
+``dba_sync``.
+
+The deadline heap
+-----------------
+
+The heap is a pipelined binary min-heap of 1,023 entries in ten levels. Level
+*k* has 2\ :sup:`k` nodes. Each node keeps the free counts of its two
+children's subtrees, so that an insert always finds a path to a free slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nodes
+     - Storage
+   * - 0 to 6
+     - 1 to 64
+     - Flip-flops, one clock gate per node
+   * - 7
+     - 128
+     - Two ``fakeram7_64x28``, left children in one, right in the other
+   * - 8
+     - 256
+     - One ``fakeram7_128x64``, a sibling pair per word, with the pair's
+       subtree free counts (2 bits each) and their children's occupancy in
+       the eight spare bits
+   * - 9
+     - 512
+     - One ``fakeram_256x64``, a sibling pair per word
+
+With ``FLOP_LEVELS`` = 6, level 6 moves into two ``fakeram_32x46`` macros in
+the same way as level 7, and the flop levels are 0 to 5.
+
+Operations enter at the root in fixed slots two cycles apart, and move down
+one level per cycle. At level *k* an operation compares the two children
+that were read for it in the cycle before, writes its node, and issues the
+read of the next pair of children, at level *k* + 2 below the child it chose.
+Two operations in the pipeline are therefore always an even number of levels
+apart, and any value that one needs from the operation ahead of it comes
+from a register. No compare waits on another compare in the same cycle.
+
+- A pop takes the root and moves the smaller child up, level by level,
+  leaving the hole at the bottom of its path.
+- An insert enters at the root and travels down, keeping the smaller of the
+  passing value and the node at each level, towards a child whose subtree
+  has a free slot.
+- A pop and reinsert replaces the root and sifts the new value down.
+
+An SRAM level is read through the macro's registered read port. Its write is
+held one cycle in a write register, so that level *L* is read for the
+operation at level *L* - 1 and written by the operation at level *L* in
+different cycles, and one port serves both. Because every operation enters in
+an even slot, a read and a write of the same level never fall in the same
+cycle. A read is compared with the write register, and a match takes the
+register's value. A write of one entry of a sibling pair rewrites the whole
+word, taking the sibling from the read just made.
+
+A pop leaves the root in the cycle after it is accepted. The heap is
+consistent for the next operation two cycles later, whatever the state of the
+operations still moving down.
+
+Memories
+--------
+
+All macros are the kit's fakeram views: single-port, registered read, no
+write mask. Their read data is valid only in the cycle after a read. The
+project's own models (``models/``) write the new word without ORing it
+into the old one and give unknown read data after a write or an idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Wrapper
+   * - T-CONT configuration
+     - ``fakeram_256x64``
+     - 4
+     - ``dba_sram_256x64``
+   * - T-CONT state
+     - ``fakeram_256x64``
+     - 4
+     - ``dba_sram_256x64``
+   * - Heap level 7
+     - ``fakeram7_64x28``
+     - 2
+     - ``dba_sram_64x28``
+   * - Heap level 8
+     - ``fakeram7_128x64``
+     - 1
+     - ``dba_sram_128x64``
+   * - Heap level 9
+     - ``fakeram_256x64``
+     - 1
+     - ``dba_sram_256x64``
+   * - Map buffers
+     - ``fakeram_256x64``
+     - 2
+     - ``dba_sram_256x64``
+   * - ONU burst table
+     - ``fakeram7_256x32``
+     - 1
+     - ``dba_sram_256x32``
+
+Memory contents are not reset. After ``rst_n`` the heap clears its SRAM
+levels and ``dba_tcont_mem`` clears the state banks, both in 256 cycles.
+
+Clocks and resets
+-----------------
+
+``clk`` (850 MHz) and ``pclk`` (100 MHz) are unrelated. Each reset is
+synchronized into its domain by ``dba_reset_sync``: two flip-flops cleared
+asynchronously by the reset port, outside scan, whose output ``test_mode``
+holds inactive. Behind them every register has a synchronous reset, because
+ASAP7 scan flip-flops have no asynchronous reset. ``rpt_ready``,
+``map_valid`` and ``apb_pready`` are ANDed with the synchronized reset after
+their registers, so that no transfer completes before the synchronous resets
+act.
+
+The only crossing is the register request and acknowledge of ``dba_regs``.
+Its address, data and strobes are held from before ``req`` rises until after
+``ack`` is seen, and the side that takes them enables its capture register
+from the synchronized ``req`` (a qualified crossing). Read data comes back
+the same way.
+
+Revision B0
+-----------
+
+Revision B0 adds two changes in metal only, on A0's spare cells. Both are
+designed in now.
+
+1. Minimum grant. A split whose grant would be under 16 words is not
+   issued. The entry is put back whole and the map closes. This changes the
+   splitter's test of ``avail`` in the capacity loop.
+2. Late-grant flag. ``STATUS`` bit 8 becomes a sticky flag, set when a
+   popped entry's deadline is already past (``now`` - ``deadline``, as a
+   signed 12-bit number, is positive) and cleared by writing 1. The
+   splitter keeps the popped deadline and ``now`` in adjacent registers, so
+   the test is one 12-bit modular compare.
