@@ -306,3 +306,129 @@ designed in now.
    signed 12-bit number, is positive) and cleared by writing 1. The
    splitter keeps the popped deadline and ``now`` in adjacent registers, so
    the test is one 12-bit modular compare.
+
+Floorplan
+---------
+
+The data flows from west to east: reports enter on the west, the heap sits
+in the middle, and allocations leave on the east. The outline is therefore a
+rectangle 1.6 times wider than tall.
+
+Macro area
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 11
+     - 7,724.6
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 1
+     - 361.2
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.00
+     - 2
+     - 175.6
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 1
+     - 351.1
+   * - Total
+     - 
+     - 15
+     - 8,612.5
+
+Outline
+~~~~~~~
+
+The core is sized for 54% starting utilization, cells and macros over the
+core area, with the cell area measured on the scan netlist. The first
+estimate of 7,000 um\ :sup:`2` of cells gives (7,000 + 8,612) / 0.54 =
+28,900 um\ :sup:`2`, about 215 by 134 um. The floorplan script computes the
+outline from the netlist it is given, so the outline follows the netlist
+until RTL freeze. At RTL freeze the measured outline joins the limits as a
+goal on ``die_area_um2``.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros keep R0 or MY, so their pins (all on one vertical edge, on M4) face
+west or east. Neighbours are paired so that their pin edges face a shared
+channel. Macros ring the outline and the logic fills the band between the
+rows.
+
+- South row, west to east: the four state banks, heap levels 9 and 8 with
+  the two level-7 macros stacked beside level 8, under the heap's flop
+  levels, then the two map buffers at the south-east corner.
+- North row, west to east: the four configuration banks, then the burst
+  table next to the splitter. The keep-out takes the north-east 20 by 20 um.
+
+The two 42 um rows leave a centre band of about 50 um at the first estimate.
+
+Keep-out
+~~~~~~~~
+
+The north-east 20 by 20 um of the core holds the chip's process monitor. It
+is a hard placement blockage with routing blockages on M1 to M5. Rows, rails
+and taps are cut out of it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``rpt_*``, ``frame_sync``, ``clk``, ``rst_n``, between the macro rows
+   * - East
+     - ``map_*``, above the map buffers
+   * - North
+     - ``apb_*``, ``pclk``, ``presetn``, west of the keep-out
+   * - South
+     - ``scan_*``, ``test_mode``
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7 and supplies on M8 and M9. The grid has the cells'
+rails on M1, via stacks, and straps on M8 and M9. No other supply metal lies
+below M8. Via stacks from the M8 and M9 straps land on each macro's M4 supply
+stripes, with at least one pair over every macro, the 6 um level-7 macros and
+the 8.36 um burst table included. The block's supply pins are its M9 straps.
+The IR-drop limit of 3% per rail is the block's share. IR drop is judged with
+the chip's feed points as the sources, never with every strap end.
+
+Clock plan
+----------
+
+``clk`` reaches about 6,000 registers, 15 macros and the clock gates of the
+heap nodes and register groups. The macros are clocked ahead of the
+registers, which helps their 50 ps hold and their 240 ps read paths (218 ps
+typical with the 10% derate for a typical-only view), within the setup slack
+of their address and data paths. ``pclk`` reaches the APB side of the
+register file only.
+
+Timing budgets
+--------------
+
+The core period is 1,176 ps. Less 35 ps of setup uncertainty, about 60 ps of
+clock-to-output and setup, and 5% OCV on the data path, about 1,000 ps are
+left for logic and wire. Reports arrive 470 ps into the cycle and
+``frame_sync`` 590 ps, so each input reaches a register through at most a
+few gates. The allocation stream must leave 530 ps for the framer, so its
+outputs come straight from registers near the pins. The link partners
+register both directions alike, so each ready signal has its link's budget
+(470 ps for ``rpt_ready``, 530 ps for ``map_ready``). APB has 4.0 ns in and
+4.5 ns out of its 10 ns. SLVT is used on critical paths only, at most 32% of
+cells, and LVT elsewhere.
+
+The block is one level, so flat timing across a hierarchy does not apply.

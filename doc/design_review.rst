@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it, each working concrete cases through it. Every finding below was
+fixed in the plan or the interface document before the RTL was written. The
+last column names the testbench run (by its plusargs) or the layout run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back pops with the smallest deadlines on one spine chained
+       the level-9 read and nine compare stages into one cycle, about 2.1 to
+       2.5 ns against 1,176 ps.
+     - High
+     - An operation moves down one level per cycle and compares children
+       read a cycle ahead. Operations sit two levels apart and forward only
+       from registers. Each SRAM level holds its write one cycle.
+     - Run ``test=spine``. Placed slow-corner paths of every heap level
+       (runs/).
+   * - R2
+     - Pops that yield no allocation (re-reported to zero, or no credit)
+       pushed a 256-allocation map past 600 cycles.
+     - High
+     - Only an enabled T-CONT with backlog and credit is inserted. An entry
+       re-reported to zero yields a status allocation.
+     - Runs ``test=rereport`` and ``test=workload`` (``map_cycles``).
+   * - R3
+     - A reset falling just after an edge let ``rpt_ready``, ``map_valid``
+       or ``apb_pready`` complete two more transfers.
+     - Medium
+     - Two asynchronously cleared synchronizer flops per reset, outside
+       scan. The three handshake outputs are ANDed with the synchronized
+       reset after their registers.
+     - Runs ``test=reset_core`` and ``test=reset_apb``, with an assertion
+       that no transfer completes in reset.
+   * - R4
+     - With ``map_ready`` held low, the next cutoff overwrote a map whose
+       grants were already charged.
+     - Medium
+     - A cutoff is taken only when a buffer is free. Otherwise the frame is
+       skipped, uncharged and counted.
+     - Run ``test=holdoff``.
+   * - R5
+     - Capacity below the next ONU's burst overhead had no rule, so the
+       grant overran the frame or wrapped.
+     - Medium
+     - The grant is the least of request, credit and capacity less
+       overhead. Under one word, the entry goes back whole and the map
+       closes.
+     - Run ``test=capacity``.
+   * - R6
+     - M5 straps over the macros broke the rule that M1 to M7 carry signals
+       only.
+     - Medium
+     - No supply metal below M8 but rails and via stacks. Stacks from M8
+       and M9 land on the macros' M4 stripes.
+     - The floorplan check in CI. The routing and IR-drop runs of sign-off.
+   * - R7
+     - 950 spare cells fell under 2% of the routed instances once repair
+       and the clock tree had added theirs.
+     - Medium
+     - About 1,100 spares, checked on the routed database.
+     - The spare-map script on the routed database.
+   * - S1
+     - Operations three cycles apart needed one single-port SRAM level in
+       the same cycle (a held write and a read).
+     - High
+     - The root takes operations only in fixed two-cycle slots of a
+       free-running phase bit, so every spacing is even.
+     - Run ``test=spine`` (inserts offered at odd spacings).
+   * - S2
+     - An idle T-CONT with zero backlog was never inserted, so it got no
+       allocation and could never report again. After reset no T-CONT could
+       start.
+     - High
+     - The sweep polls each enabled, idle T-CONT once every
+       2\ :sup:`POLL_SHIFT` frames with a status allocation.
+     - Run ``test=poll``.
+   * - S3
+     - Intake, sweep and splitter rewrote one state word from overlapping
+       reads, so a T-CONT could stay marked queued with no heap entry.
+     - High
+     - The memories are granted to one unit at a time for a whole
+       operation. Reports and the sweep are held off during a map.
+     - Runs ``test=workload`` and ``test=rereport`` (state words read back
+       and compared with the model).
+   * - S4
+     - Nothing retired grants in flight, and one total could not tell two
+       maps apart.
+     - Medium
+     - Two in-flight slots by frame parity. A slot is retired by the sweep
+       two frames after its charge. The interface document says which
+       slots a report subtracts.
+     - Runs ``test=workload`` and ``test=rereport``.
+   * - S5
+     - An intake insert took the slot that a put-back entry needed at a full
+       heap, and the map and the report link stopped.
+     - High
+     - Intake and sweep inserts are blocked from the cutoff until every
+       put-back entry is in the heap.
+     - Run ``test=fullheap``.
+   * - S6
+     - A status allocation of GrantSize 0 left no room for the report it
+       asked for.
+     - Medium
+     - Status allocations carry GrantSize 1, charged to the capacity and to
+       the next StartTime.
+     - Run ``test=rereport``.
