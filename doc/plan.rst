@@ -223,6 +223,16 @@ cycle. A read is compared with the write register, and a match takes the
 register's value. A write of one entry of a sibling pair rewrites the whole
 word, taking the sibling from the read just made.
 
+A flop level needs the same forwarding. Its registered multiplexer would miss
+the write made in the same cycle by the operation two levels ahead, so each
+flop level keeps a last-write register and a registered hit flag. Level 1 has
+two nodes and is read directly by the root stage. A pop and reinsert compares
+the new value with each child and the children with each other side by side,
+three compares in parallel, never in a chain. The free counts of a level-7
+node are the subtree counts held in the level-8 pair word, and the operation
+at level 7 passes its updated counts on to that word's write. An insert goes
+towards the child subtree with more free slots, the left one on a tie.
+
 A pop leaves the root in the cycle after it is accepted. The heap is
 consistent for the next operation two cycles later, whatever the state of the
 operations still moving down.
