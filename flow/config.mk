@@ -1,0 +1,85 @@
+# Layout settings of dba_sched
+
+export DESIGN_NAME = dba_sched
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Inputs
+export SYNTH_NETLIST_FILES ?= build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
+export SDC_FILE ?= constraints/$(DESIGN_NAME).sdc
+export RESULTS_DIR ?= build/$(DESIGN_NAME)
+
+# Libraries at the slow corner (SS, 0.63 V, 100 C)
+MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeram7_256x32 fakeram_32x46
+VT_TAGS = L SL R
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export LIB_FILES = $(foreach vt,$(VT_TAGS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# RVT is read only for the port drivers that the constraints name
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_*
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export NUM_CORES = 4
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export KEEPOUT_SIZE = 20
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE = 25
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PINS_WEST = rpt_* frame_sync clk rst_n
+export PINS_EAST = map_*
+export PINS_NORTH = apb_* pclk presetn
+export PINS_SOUTH = scan_* test_mode
+
+# Power grid
+export PDN_TCL = flow/pdn.tcl
+export PDN_STRAP_WIDTH = 1.0
+export PDN_M9_PITCH = 7.2
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export SUPPLY_LAYERS = M8 M9
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_PCLK_CHAINS = 7
+export SCAN_EXCLUDE = u_rst_core u_rst_apb
+export SCAN_EXCLUDE_LEAF = meta
+
+# Spare cells
+export SPARE_CELL_COUNT = 1100
+export SPARE_PITCH = 21
+export SPARE_REACH = 15
+export SPARE_MIX = NAND2x1 NOR2x1 AOI21x1 AOI22x1 OAI21x1 OAI22x1 MAJx2 XOR2x1 XNOR2x1 INVx1 BUFx2 SDFHx1
+export SPARE_MIX_EXTRA = INVx2 NAND2x1 NOR2x1 SDFHx1
+export SPARE_VT = L
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PLACE_UTIL_MAX = 70
+
+# Clock tree, routing and changes
+export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,0 +1,27 @@
+# Metal change on the routed database
+
+set flow_stage eco
+set flow_input_db $::env(RESULTS_DIR)/route/$::env(DESIGN_NAME).odb
+source flow/setup.tcl
+
+# Time behind the built trees
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Apply the change, a script that rewires spare_* cells and clears the wires
+# of the nets it touches, and route it
+if {![info exists ::env(ECO_TCL)] || ![file exists $::env(ECO_TCL)]} {
+  error "ECO_TCL must name the change to apply"
+}
+global_route -start_incremental
+source $::env(ECO_TCL)
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $stage_dir/drc.rpt
+global_connect
+
+# Save before extraction, which drops the router's patches, then report
+save_stage
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -digits 1 > $stage_dir/setup.rpt

@@ -1,0 +1,113 @@
+# Macro placement
+
+# Sort the macros by master and instance path
+set state {}
+set config {}
+set map_buffers {}
+set heap_level9 {}
+set heap_level8 {}
+set heap_stack {}
+set burst {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set key "[[$inst getMaster] getName] [$inst getName]"
+  switch -regexp -matchvar match -- $key {
+    {^fakeram_256x64 u_mem\W+u_state([0-3])(\W|$)} { dict set state [lindex $match 1] $inst }
+    {^fakeram_256x64 u_mem\W+u_cfg([0-3])(\W|$)} { dict set config [lindex $match 1] $inst }
+    {^fakeram7_256x32 u_mem\W} { lappend burst $inst }
+    {^fakeram_256x64 u_map\W+u_buf([01])(\W|$)} { dict set map_buffers [lindex $match 1] $inst }
+    {^fakeram_256x64 u_heap\W} { lappend heap_level9 $inst }
+    {^fakeram7_128x64 u_heap\W} { lappend heap_level8 $inst }
+    {^(fakeram7_64x28|fakeram_32x46) u_heap\W} { lappend heap_stack $inst }
+    default { error "macro $key has no place in the floorplan" }
+  }
+}
+if {[dict size $state] != 4 || [dict size $config] != 4 || [dict size $map_buffers] != 2
+    || [llength $burst] != 1 || [llength $heap_level9] != 1 || [llength $heap_level8] != 1
+    || [llength $heap_stack] ni {2 4}} {
+  error "unexpected macro set: [dict size $state] state, [dict size $config] configuration,\
+    [dict size $map_buffers] map, [llength $burst] burst, [llength $heap_level9]+[llength $heap_level8]+[llength $heap_stack] heap"
+}
+set heap_stack [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $heap_stack]
+
+# Fix a macro at a corner and orientation
+proc place_block {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Lay out the south row from west to east in back-to-back pairs. Pins are on
+# the west edge at R0 and on the east edge at MY, so every pin edge faces a
+# channel and none faces the core boundary.
+set core [$block getCoreArea]
+set south_columns [list \
+  [list [dict get $state 0] MY] channel \
+  [list [dict get $state 1] R0] [list [dict get $state 2] MY] channel \
+  [list [dict get $state 3] R0] [list [lindex $heap_level9 0] MY] channel \
+  [list [lindex $heap_level8 0] R0] [list $heap_stack MY] channel \
+  [list [dict get $map_buffers 0] R0] channel \
+  [list [dict get $map_buffers 1] R0]]
+
+# Share the remaining width among the channels
+set used_width 0
+set channels 0
+foreach column $south_columns {
+  if {$column eq "channel"} {
+    incr channels
+    continue
+  }
+  set width 0
+  foreach inst [lindex $column 0] {
+    set width [expr {max($width, [[$inst getMaster] getWidth])}]
+  }
+  set used_width [expr {$used_width + $width}]
+}
+set site_step [[find_site $::env(PLACE_SITE)] getWidth]
+set channel_width [expr {(([$core dx] - $used_width) / $channels) / $site_step * $site_step}]
+if {$channel_width < [dbu 6]} {
+  error "south channels of [um $channel_width] um are too narrow for the macro pins"
+}
+
+# Place the south row, flush with the core
+set x [$core xMin]
+set track_step [dbu 0.048]
+set stack_gap [dbu [expr {2 * $::env(MACRO_ROWS_HALO_Y)}]]
+foreach column $south_columns {
+  if {$column eq "channel"} {
+    set x [expr {$x + $channel_width}]
+    continue
+  }
+  lassign $column insts orient
+  set width 0
+  foreach inst $insts {
+    set width [expr {max($width, [[$inst getMaster] getWidth])}]
+  }
+  # Stacked macros share the pin edge of their column. The gap between them
+  # lets the router reach the pins next to the joint.
+  set y [$core yMin]
+  foreach inst $insts {
+    set inst_width [[$inst getMaster] getWidth]
+    set inst_x [expr {$orient eq "MY" ? $x + $width - $inst_width : $x}]
+    place_block $inst $inst_x $y $orient
+    set y [expr {$y + [[$inst getMaster] getHeight] + $stack_gap}]
+    set y [expr {($y + $track_step - 1) / $track_step * $track_step}]
+  }
+  set x [expr {$x + $width}]
+}
+if {$x > [$core xMax]} {
+  error "south row overruns the core by [um [expr {$x - [$core xMax]}]] um"
+}
+
+# Place the north row over the state banks, burst table back to back with the last bank
+foreach bank {0 1 2 3} {
+  set below [dict get $state $bank]
+  set inst [dict get $config $bank]
+  place_block $inst [[$below getBBox] xMin] [expr {[$core yMax] - [[$inst getMaster] getHeight]}] [$below getOrient]
+}
+set inst [lindex $burst 0]
+place_block $inst [[[dict get $config 3] getBBox] xMax] [expr {[$core yMax] - [[$inst getMaster] getHeight]}] MY
+
+puts [format "Macros placed, channels %.3f um" [um $channel_width]]
