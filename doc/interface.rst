@@ -328,9 +328,12 @@ heap unchanged. A credit-limited remainder (``grant`` = ``credit`` <
 ``backlog``) is not put back. Its T-CONT is queued again by the next sweep
 that finds it with credit.
 
-A split leaves ``left`` = 0, so the next popped entry closes the map by step
-5. The entry put back after a split can therefore not be popped again in the
-same map.
+A split leaves ``left`` = 0, so the next popped entry of an enabled T-CONT
+closes the map by step 5. The entry of a split goes back into the heap with
+the splitter's next pop, as one pop and reinsert at the root, or after the
+close if no pop follows. If it is popped again in the same map, it closes the
+map unchanged. The map's contents and the heap after it therefore do not
+depend on when the entry goes back.
 
 Each map's allocations fill one map buffer. The map is streamed once it has
 closed, from the oldest complete buffer, after the previous map's last beat.
@@ -378,6 +381,7 @@ than ``ID`` and the window contents are reset by ``rst_n``.
      - ``STATUS``
      - RO, W1C
      - Bit 0 ``INIT_DONE``: the memories have been cleared after reset (RO).
+       It always reads 1, because the core answers no access before then.
        Bit 1 ``HEAP_FULL``: the heap holds 1,023 entries (RO). Bit 8 is
        reserved for a sticky flag of a later revision and reads 0. Writes
        of 1 to RO bits have no effect, and the write completes without error.
@@ -492,6 +496,10 @@ the core is in reset, is made by the core once it has left reset and cleared
 its memories, and then completes. A write that the core had already made
 before the reset is made again. Every write of this interface is
 idempotent, so this is harmless. A read returns the value after the reset.
+There is one exception. If the core had made the access and already lowered
+its acknowledgement when ``rst_n`` asserted, which is a window of about two
+``pclk`` cycles at the end of the transfer, the access completes with its
+result from before the reset, and a write is then undone by the reset.
 
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
