@@ -411,21 +411,47 @@ Power grid
 
 Signals route on M1 to M7 and supplies on M8 and M9. The grid has the cells'
 rails on M1, via stacks, and straps on M8 and M9. No other supply metal lies
-below M8. Via stacks from the M8 and M9 straps land on each macro's M4 supply
-stripes, with at least one pair over every macro, the 6 um level-7 macros and
-the 8.36 um burst table included. The block's supply pins are its M9 straps.
+below M8. M8 runs parallel to the rails, so each M8 strap is 0.36 um wide and
+centred on a rail of its own net, one pair every 7.02 um, and the rails of
+the other net beside it stay open for their own via stacks. M9 straps, 1 um
+wide, alternate every 3.6 um and are the block's supply pins. The M8 straps
+stop at the macros' halos. Via stacks from the M9 straps pass through M8 and
+land on each macro's M4 supply stripes, with at least one pair over every
+macro, the 6 um level-7 macros and the 8.36 um burst table included.
 The IR-drop limit of 3% per rail is the block's share. IR drop is judged with
 the chip's feed points as the sources, never with every strap end.
 
 Clock plan
 ----------
 
-``clk`` reaches about 6,000 registers, 15 macros and the clock gates of the
+``clk`` reaches about 8,200 registers, 15 macros and 143 clock gates of the
 heap nodes and register groups. The macros are clocked ahead of the
 registers, which helps their 50 ps hold and their 240 ps read paths (218 ps
 typical with the 10% derate for a typical-only view), within the setup slack
-of their address and data paths. ``pclk`` reaches the APB side of the
-register file only.
+of their address and data paths. The advance is the macros' 50 ps hold plus
+the 8 ps hold uncertainty, rounded up to 60 ps. Their clock pins are taken off
+the register tree before it is built and get a small tree of their own from
+the ``clk`` port, sized to arrive 60 ps early. The address and data paths
+into the macros keep about 85 ps of setup slack at the slow corner after this
+advance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - Insertion delay of ``clk`` at the slow corner
+     - about 300 ps
+   * - Skew between register leaves
+     - at most 30 ps
+   * - Port registers from the mean arrival
+     - at most 30 ps
+   * - Clock slew at register pins, typical corner
+     - at most 60 ps
+   * - Macro clock advance
+     - 60 ps, within 20 ps
+
+``pclk`` reaches the APB side of the register file only.
 
 Timing budgets
 --------------

@@ -9,22 +9,33 @@ export SYNTH_NETLIST_FILES ?= build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
 export SDC_FILE ?= constraints/$(DESIGN_NAME).sdc
 export RESULTS_DIR ?= build/$(DESIGN_NAME)
 
-# Libraries at the slow corner (SS, 0.63 V, 100 C)
+# Libraries of the corners: slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
+# 0 C) for timing and repair, typical (TT, 0.7 V, 25 C) for the clock slew.
+# The macros have a single view, which serves every corner.
 MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeram7_256x32 fakeram_32x46
 VT_TAGS = L SL R
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-export LIB_FILES = $(foreach vt,$(VT_TAGS),\
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VT_TAGS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(call corner_libs,SS)
+export FAST_LIB_FILES = $(call corner_libs,FF)
+export TYPICAL_LIB_FILES = $(call corner_libs,TT)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # RVT is read only for the port drivers that the constraints name
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_*
+
+# Largest share of SLVT among the standard cells, in percent
+export SLVT_LIMIT_PCT = 32
+
+# Wires and threads
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export NUM_CORES = 4
@@ -53,6 +64,8 @@ export PINS_SOUTH = scan_* test_mode
 export PDN_TCL = flow/pdn.tcl
 export PDN_STRAP_WIDTH = 1.0
 export PDN_M9_PITCH = 7.2
+export PDN_M8_WIDTH = 0.36
+export PDN_M8_PITCH = 7.02
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -78,8 +91,20 @@ export SPARE_VT = L
 export PLACE_DENSITY = 0.60
 export PLACE_UTIL_MAX = 70
 
-# Clock tree, routing and changes
+# Clock tree
 export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
+export CTS_SKEW_LIMIT = 30
+# Planned advance of the macros' clock on the mean register arrival at the
+# slow corner, in ps, and how far a macro may stray from it
+export CTS_MACRO_ADVANCE = 60
+export CTS_MACRO_TOLERANCE = 20
 export HOLD_SLACK_MARGIN = 10
+
+# Routing and changes
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export DETAILED_ROUTE_THREADS = 8
+# Slack, in ps, below which the stage stops ahead of the detailed route
+export ROUTE_SETUP_SLACK_MIN = -24
+export ROUTE_HOLD_SLACK_MIN = -5
 export FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -21,7 +21,13 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $stage_dir/drc.rpt
 global_connect
 
-# Save before extraction, which drops the router's patches, then report
+# Save before extraction, which drops the router's patches
 save_stage
+
+# Extract, read the parasitics back at each corner and report
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_checks -path_delay max -sort_by_slack -group_path_count 10 -digits 1 > $stage_dir/setup.rpt
+write_spef $stage_dir/$::env(DESIGN_NAME).spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $stage_dir/$::env(DESIGN_NAME).spef
+}
+source flow/timing_reports.tcl

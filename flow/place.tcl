@@ -5,14 +5,6 @@ set flow_input_db $::env(RESULTS_DIR)/floorplan/$::env(DESIGN_NAME).odb
 source flow/setup.tcl
 source flow/scan.tcl
 
-# Log the time of each step
-set step_start [clock milliseconds]
-proc step_time {name} {
-  set now [clock milliseconds]
-  puts [format "Step %s took %.1f s" $name [expr {($now - $::step_start) / 1000.0}]]
-  set ::step_start $now
-}
-
 # Place globally, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 step_time global_placement

@@ -5,8 +5,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $stage_dir/setup_ends.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $stage_dir/setup.rpt
 set summary [open $stage_dir/place.rpt w]
-puts $summary [format "worst setup slack %.1f ps, total negative slack %.1f ps (SS, placement parasitics, ideal clocks)" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $summary [format "worst setup slack %.1f ps, total negative slack %.1f ps (slow corner, placement parasitics, ideal clocks)" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
 
 # Count cells, taps and macros over the core
 set core [$block getCoreArea]

@@ -3,9 +3,12 @@
 set flow_start [clock milliseconds]
 set_thread_count $::env(NUM_CORES)
 
-# Read the slow corner
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
+# Read the slow and the fast corner
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Read the netlist, or the database of the stage before
@@ -67,6 +70,14 @@ proc find_site {name} {
     }
   }
   error "site $name not found"
+}
+
+# Log the time of each step
+set step_start [clock milliseconds]
+proc step_time {name} {
+  set now [clock milliseconds]
+  puts [format "Step %s took %.1f s" $name [expr {($now - $::step_start) / 1000.0}]]
+  set ::step_start $now
 }
 
 # Save the stage with its runtime, and a DEF and netlist for other tools

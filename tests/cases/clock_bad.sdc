@@ -1,0 +1,2 @@
+# Clock of the bad clock tree case
+create_clock -name clk -period 1176 [get_ports clk]
