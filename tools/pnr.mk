@@ -3,11 +3,17 @@
 include flow/config.mk
 
 # Place and route run in laypnr, pictures and checks in openroad, which
-# reads the DEF of each stage
+# reads the DEF of each stage, and the GDS is streamed with KLayout
 PNR ?= laypnr
 OPENROAD ?= openroad
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk
 STAGE_DB = $(RESULTS_DIR)/$(1)/$(DESIGN_NAME).odb
+
+# Scripts of each stage, so that a change reruns its own stage and those after it
+STAGE_COMMON = flow/setup.tcl flow/config.mk
+FLOORPLAN_SCRIPTS = $(STAGE_COMMON) flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS = $(STAGE_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_reports.tcl
+CTS_SCRIPTS = $(STAGE_COMMON) flow/cts.tcl flow/scan.tcl flow/timing_reports.tcl
+ROUTE_SCRIPTS = $(STAGE_COMMON) flow/route.tcl flow/timing_reports.tcl
 
 # Run one stage in laypnr and keep its log beside its results
 define run_stage
@@ -17,23 +23,24 @@ define run_stage
 	tail -n 1 $(RESULTS_DIR)/$(1)/runtime.txt
 endef
 
-.PHONY: floorplan place cts route eco layout-image check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route eco layout-image grid-image check-floorplan check-floorplan-bad \
+  clock-report clock-report-bad check-slvt check-slvt-bad check-keepout check-keepout-bad gds
 
 floorplan: $(call STAGE_DB,floorplan)
 place: $(call STAGE_DB,place)
 cts: $(call STAGE_DB,cts)
 route: $(call STAGE_DB,route)
 
-$(call STAGE_DB,floorplan): $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SCRIPTS)
+$(call STAGE_DB,floorplan): $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
 	$(call run_stage,floorplan)
 
-$(call STAGE_DB,place): $(call STAGE_DB,floorplan) $(FLOW_SCRIPTS)
+$(call STAGE_DB,place): $(call STAGE_DB,floorplan) $(PLACE_SCRIPTS)
 	$(call run_stage,place)
 
-$(call STAGE_DB,cts): $(call STAGE_DB,place) $(FLOW_SCRIPTS)
+$(call STAGE_DB,cts): $(call STAGE_DB,place) $(CTS_SCRIPTS)
 	$(call run_stage,cts)
 
-$(call STAGE_DB,route): $(call STAGE_DB,cts) $(FLOW_SCRIPTS)
+$(call STAGE_DB,route): $(call STAGE_DB,cts) $(ROUTE_SCRIPTS)
 	$(call run_stage,route)
 
 eco: $(call STAGE_DB,route)
@@ -49,6 +56,13 @@ layout-image: $(LAYOUT_IMAGE_DEF)
 	  LAYOUT_IMAGE=$(basename $(LAYOUT_IMAGE_DEF)).png \
 	  $(OPENROAD) -exit -no_init flow/image.tcl > $(basename $(LAYOUT_IMAGE_DEF))_image.log 2>&1 \
 	  || { tail -n 20 $(basename $(LAYOUT_IMAGE_DEF))_image.log; exit 1; }
+
+# Picture of the supply grid, M8 and M9 with their vias
+grid-image: $(RESULTS_DIR)/floorplan/$(DESIGN_NAME).def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_GRID=1 \
+	  LAYOUT_IMAGE=$(RESULTS_DIR)/floorplan/$(DESIGN_NAME)_grid.png \
+	  $(OPENROAD) -exit -no_init flow/image.tcl > $(RESULTS_DIR)/floorplan/$(DESIGN_NAME)_grid.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/floorplan/$(DESIGN_NAME)_grid.log; exit 1; }
 
 # Floorplan rules on the placed DEF
 CHECK_DEF ?= $(RESULTS_DIR)/place/$(DESIGN_NAME).def
@@ -67,3 +81,67 @@ check-floorplan-bad:
 	  && grep -q "^FAIL keep-out" $(RESULTS_DIR)/check/floorplan_bad.log \
 	  || { echo "check_floorplan missed the R180 macro or the cell in the keep-out"; exit 1; }
 	echo "check_floorplan failed on tests/cases/floorplan_bad.def as expected"
+
+# Clock tree report of a stage at one corner; the routed stage gives its parasitics
+CLOCK_STAGE ?= cts
+CLOCK_CORNER ?= slow
+clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE)/$(DESIGN_NAME).def
+	mkdir -p $(RESULTS_DIR)/check
+	CLOCK_DEF=$< CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_SDC=$(SDC_FILE) \
+	  CLOCK_SPEF=$(wildcard $(RESULTS_DIR)/$(CLOCK_STAGE)/$(DESIGN_NAME).spef) \
+	  $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(RESULTS_DIR)/check/clock_$(CLOCK_STAGE)_$(CLOCK_CORNER).log 2>&1; \
+	  status=$$?; sed -n '/^Clock report/,$$p' $(RESULTS_DIR)/check/clock_$(CLOCK_STAGE)_$(CLOCK_CORNER).log; exit $$status
+
+# The report must fail on a register behind four extra buffers and on a
+# macro clocked with the registers
+clock-report-bad:
+	mkdir -p $(RESULTS_DIR)/check
+	if CLOCK_DEF=tests/cases/clock_bad.def CLOCK_CORNER=slow CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_SPEF= \
+	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(RESULTS_DIR)/check/clock_bad.log 2>&1; then \
+	  echo "clock_report passed a bad clock tree"; exit 1; \
+	fi
+	grep "^FAIL" $(RESULTS_DIR)/check/clock_bad.log
+	grep -q "^FAIL skew clk" $(RESULTS_DIR)/check/clock_bad.log \
+	  && grep -q "^FAIL macro advance" $(RESULTS_DIR)/check/clock_bad.log \
+	  || { echo "clock_report missed the skew or the macro advance"; exit 1; }
+	echo "clock_report failed on tests/cases/clock_bad.def as expected"
+
+# SLVT share of the standard cells
+SLVT_DEF ?= $(RESULTS_DIR)/route/$(DESIGN_NAME).def
+check-slvt: $(SLVT_DEF)
+	python3 scripts/slvt_share.py $(SLVT_DEF) --limit $(SLVT_LIMIT_PCT)
+
+# The count must fail on a DEF with half its cells in SLVT
+check-slvt-bad:
+	if python3 scripts/slvt_share.py tests/cases/slvt_heavy.def --limit $(SLVT_LIMIT_PCT); then \
+	  echo "slvt_share passed tests/cases/slvt_heavy.def"; exit 1; \
+	fi
+	echo "slvt_share failed on tests/cases/slvt_heavy.def as expected"
+
+# Keep-out of the routed layout
+KEEPOUT_DEF ?= $(RESULTS_DIR)/route/$(DESIGN_NAME).def
+check-keepout: $(KEEPOUT_DEF)
+	CHECK_DEF=$(KEEPOUT_DEF) $(OPENROAD) -exit -no_init scripts/check_keepout.tcl
+
+# The check must fail on an M3 wire that runs into the keep-out
+check-keepout-bad:
+	mkdir -p $(RESULTS_DIR)/check
+	if CHECK_DEF=tests/cases/keepout_bad.def $(OPENROAD) -exit -no_init scripts/check_keepout.tcl \
+	    > $(RESULTS_DIR)/check/keepout_bad.log 2>&1; then \
+	  echo "check_keepout passed a wire in the keep-out"; exit 1; \
+	fi
+	grep -q "^FAIL keep-out: .*stray on M3" $(RESULTS_DIR)/check/keepout_bad.log \
+	  || { tail -n 5 $(RESULTS_DIR)/check/keepout_bad.log; echo "check_keepout missed the wire"; exit 1; }
+	grep "^FAIL" $(RESULTS_DIR)/check/keepout_bad.log
+	echo "check_keepout failed on tests/cases/keepout_bad.def as expected"
+
+# GDS of the routed layout, streamed with the platform's layer map; the
+# macros have no layout in the platform and stay empty
+GDS_FILE = $(RESULTS_DIR)/route/$(DESIGN_NAME).gds
+GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(GDS_FILE)
+$(GDS_FILE): $(RESULTS_DIR)/route/$(DESIGN_NAME).def scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cell-gds $(GDS_CELLS) --black-box fakeram \
+	  > $(RESULTS_DIR)/route/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/route/gds.log; exit 1; }
+	tail -n 1 $(RESULTS_DIR)/route/gds.log
