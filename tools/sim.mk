@@ -30,11 +30,16 @@ fi; \
 echo "sim: $(2) passed in $$(cat $(1).seconds) s, $$(grep -E "^[0-9]+ cycles" $(1) | cut -d: -f1)"
 endef
 
-# The C++ build of the design takes several minutes
+# Build the C++ without optimisation. The design's evaluation becomes one
+# very large function, which takes about eight minutes to compile at -Os and
+# under one at -O0, where the runs take about five times as long.
+SIM_CXX_OPT ?= -O0
+
 $(VERILATOR_BIN): $(SIM_SOURCES)
 	@mkdir -p $(VERILATOR_DIR)
-	@echo "sim: building the bench in Verilator, log in $(VERILATOR_DIR)/build.log"
+	@echo "sim: building the bench in Verilator ($(SIM_CXX_OPT)), log in $(VERILATOR_DIR)/build.log"
 	@verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module $(SIM_TOP) -j 4 \
+	  -MAKEFLAGS "OPT_FAST=$(SIM_CXX_OPT) OPT_SLOW=$(SIM_CXX_OPT) OPT_GLOBAL=$(SIM_CXX_OPT)" \
 	  -Mdir $(VERILATOR_DIR) $(SIM_SOURCES) > $(VERILATOR_DIR)/build.log 2>&1 \
 	  || { grep -E "%Error|error:" $(VERILATOR_DIR)/build.log | head -n 20; exit 1; }
 
@@ -43,7 +48,7 @@ $(addprefix sim-verilator-,$(SIM_RUNS)): sim-verilator-%: $(VERILATOR_BIN)
 	  $(VERILATOR_BIN) $(call SIM_PLUSARGS,$*) > $(VERILATOR_DIR)/$*.log 2>&1 || true
 	@$(call sim_judge,$(VERILATOR_DIR)/$*.log,verilator $*)
 
-# Each run compiles the design again; the cache keeps what it can
+# Each run compiles the design again, and the cache keeps what it can
 $(addprefix sim-poppy-,$(SIM_RUNS)): sim-poppy-%: $(SIM_SOURCES)
 	@mkdir -p $(POPPY_DIR)
 	@/usr/bin/time -f "%e" -o $(POPPY_DIR)/$*.log.seconds \
