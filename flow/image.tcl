@@ -18,7 +18,11 @@ if {[info exists ::env(LAYOUT_GRID)] && $::env(LAYOUT_GRID)} {
   }
   save_image -resolution 0.08 $::env(LAYOUT_IMAGE)
 } else {
-  save_image -resolution 0.1 \
+  set resolution 0.1
+  if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+    set resolution $::env(LAYOUT_RESOLUTION)
+  }
+  save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(LAYOUT_IMAGE)

@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold slack are at the
+slow corner (SS, 0.63 V, 100 C) unless the record says otherwise. Placement
+figures use placement parasitics and ideal clocks. Each record gives the
+commit it ran on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+   * - `001 <001-first-placement.rst>`_
+     - Detailed placement
+     - +79.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,560.9

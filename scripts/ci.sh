@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Landing checks of dba_sched
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== ci: $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ci: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Read a sign-off verdict: PASS, OPEN and PARTIAL are accepted here
+verdict() {
+  local log=$1
+  shift
+  "$@" > "$log" 2>&1
+  local status=$?
+  tail -n 30 "$log"
+  [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
+}
+
+mkdir -p build/ci
+
+step bench verdict build/ci/bench.log \
+  signoff run signoff/dba_sched.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+step synthesis make synth
+step equivalence-synthesis make eqcheck
+step placement make place
+step equivalence-placement make equiv-place
+step early verdict build/ci/early.log \
+  signoff run signoff/dba_sched.toml --early build/dba_sched/place/dba_sched.def --out build/signoff/ci-early
+step floorplan make check-floorplan
+step floorplan-check-fails make check-floorplan-bad
+step keepout make check-keepout KEEPOUT_DEF=build/dba_sched/place/dba_sched.def
+step keepout-check-fails make check-keepout-bad
+step slvt make check-slvt SLVT_DEF=build/dba_sched/place/dba_sched.def
+step slvt-check-fails make check-slvt-bad
+step clock-check-fails make clock-report-bad
+step scan-shift make scan-shift SCAN_STAGE=place
+step scan-check-fails make scan-shift-bad SCAN_STAGE=place
+step reset-xcheck make xcheck
+step reset-check-fails make xcheck-bad
+step spare-map make spare-map SPARE_STAGE=place
+step spare-check-fails make spare-map-bad SPARE_STAGE=place
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
