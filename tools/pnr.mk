@@ -23,7 +23,7 @@ define run_stage
 	tail -n 1 $(RESULTS_DIR)/$(1)/runtime.txt
 endef
 
-.PHONY: floorplan place cts route eco layout-image grid-image check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts route eco layout-image doc-image grid-image check-floorplan check-floorplan-bad \
   clock-report clock-report-bad check-slvt check-slvt-bad check-keepout check-keepout-bad gds
 
 floorplan: $(call STAGE_DB,floorplan)
@@ -56,6 +56,12 @@ layout-image: $(LAYOUT_IMAGE_DEF)
 	  LAYOUT_IMAGE=$(basename $(LAYOUT_IMAGE_DEF)).png \
 	  $(OPENROAD) -exit -no_init flow/image.tcl > $(basename $(LAYOUT_IMAGE_DEF))_image.log 2>&1 \
 	  || { tail -n 20 $(basename $(LAYOUT_IMAGE_DEF))_image.log; exit 1; }
+
+# Small picture of the routed layout for the README
+doc-image: $(RESULTS_DIR)/route/$(DESIGN_NAME).def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/layout.png LAYOUT_RESOLUTION=0.35 \
+	  $(OPENROAD) -exit -no_init flow/image.tcl > $(RESULTS_DIR)/route/doc_image.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/route/doc_image.log; exit 1; }
 
 # Picture of the supply grid, M8 and M9 with their vias
 grid-image: $(RESULTS_DIR)/floorplan/$(DESIGN_NAME).def

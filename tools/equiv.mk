@@ -1,0 +1,25 @@
+# Equivalence of a layout netlist with the synthesized netlist
+# Together with the synthesis proof (make eqcheck) this proves the layout
+# netlist equal to the RTL. Netlist against netlist takes seconds, where the
+# layout netlist against the RTL, without synthesis hints, took over 5 minutes.
+
+EQUIV_STAGE ?= place
+EQUIV_DIR := build/dba_sched/$(EQUIV_STAGE)/equiv
+EQUIV_NETLIST := build/dba_sched/$(EQUIV_STAGE)/dba_sched.v
+EQUIV_LIBERTY = $(SYNTH_LIBERTY) \
+  $(ASAP7_NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+.PHONY: equiv-place
+
+# The scan outputs are taken off both netlists, and scan_en and test_mode are
+# held at 0, so the function alone is compared.
+equiv-place: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml.in
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/eq
+	@python3 scripts/strip_port.py --top dba_sched $(SYNTH_NETLIST) scan_out > $(EQUIV_DIR)/eq/synth.v
+	@python3 scripts/strip_port.py --top dba_sched $(EQUIV_NETLIST) scan_out > $(EQUIV_DIR)/eq/layout.v
+	@sed -e "s|@LIBERTY@|$$(for lib in $(EQUIV_LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done | sed 's/, $$//')|" \
+	  tools/equiv.yaml.in > $(EQUIV_DIR)/eq/job.yaml
+	@echo "equiv: proving $(EQUIV_NETLIST) against $(SYNTH_NETLIST), log in $(EQUIV_DIR)/eq/eqcheck.log"
+	@cd "$$(readlink -f $(EQUIV_DIR))" && { eqcheck --config eq/job.yaml > eq/run.log 2>&1; status=$$?; \
+	  grep "Verdict" eq/run.log || tail -n 20 eq/run.log; exit $$status; }
