@@ -25,3 +25,11 @@ commit it ran on.
      - 0
      - not run
      - 4,560.9
+   * - `002 <002-first-route.rst>`_
+     - GDS
+     - +172.8
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 5,305

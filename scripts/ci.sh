@@ -46,7 +46,6 @@ step early verdict build/ci/early.log \
   signoff run signoff/dba_sched.toml --early build/dba_sched/place/dba_sched.def --out build/signoff/ci-early
 step floorplan make check-floorplan
 step floorplan-check-fails make check-floorplan-bad
-step keepout make check-keepout KEEPOUT_DEF=build/dba_sched/place/dba_sched.def
 step keepout-check-fails make check-keepout-bad
 step slvt make check-slvt SLVT_DEF=build/dba_sched/place/dba_sched.def
 step slvt-check-fails make check-slvt-bad

@@ -75,3 +75,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches eight chains"
+
+# Feed points: the chip's power bumps on a 50 um checkerboard, VDD and VSS
+# alternating, each a 16 um pad joined to the block's M9 straps under it
+[power]
+sources.VDD = [["M9", 21.96, 25.0], ["M9", 29.16, 25.0], ["M9", 122.76, 25.0], ["M9", 129.96, 25.0],
+               ["M9", 72.36, 75.0], ["M9", 79.56, 75.0], ["M9", 173.16, 75.0], ["M9", 180.36, 75.0],
+               ["M9", 21.96, 125.0], ["M9", 29.16, 125.0], ["M9", 122.76, 125.0], ["M9", 129.96, 125.0]]
+sources.VSS = [["M9", 68.76, 25.0], ["M9", 75.96, 25.0], ["M9", 169.56, 25.0], ["M9", 176.76, 25.0],
+               ["M9", 18.36, 75.0], ["M9", 25.56, 75.0], ["M9", 32.76, 75.0], ["M9", 119.16, 75.0],
+               ["M9", 126.36, 75.0], ["M9", 68.76, 125.0], ["M9", 75.96, 125.0], ["M9", 169.56, 125.0],
+               ["M9", 176.76, 125.0]]
