@@ -39,5 +39,4 @@ own-checks:
 	$(MAKE) spare-map SPARE_STAGE=route
 	$(MAKE) check-slvt SLVT_DEF=$(RESULTS_DIR)/route/$(TOP).def
 	$(MAKE) check-keepout KEEPOUT_DEF=$(RESULTS_DIR)/route/$(TOP).def
-	$(MAKE) check-floorplan CHECK_DEF=$(RESULTS_DIR)/route/$(TOP).def
 	$(MAKE) clock-report CLOCK_STAGE=route

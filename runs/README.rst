@@ -33,3 +33,11 @@ commit it ran on.
      - 0
      - 0
      - 5,305
+   * - `003 <003-first-signoff.rst>`_
+     - Sign-off (FAIL: ir, structure, record)
+     - +181
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 5,320.5

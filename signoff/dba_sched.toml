@@ -86,3 +86,8 @@ sources.VSS = [["M9", 68.76, 25.0], ["M9", 75.96, 25.0], ["M9", 169.56, 25.0], [
                ["M9", 18.36, 75.0], ["M9", 25.56, 75.0], ["M9", 32.76, 75.0], ["M9", 119.16, 75.0],
                ["M9", 126.36, 75.0], ["M9", 68.76, 125.0], ["M9", 75.96, 125.0], ["M9", 169.56, 125.0],
                ["M9", 176.76, 125.0]]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the interface document ignores them: every access is 32 bits wide and aligned, and protection is not used"
