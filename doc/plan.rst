@@ -317,6 +317,50 @@ designed in now.
    splitter keeps the popped deadline and ``now`` in adjacent registers, so
    the test is one 12-bit modular compare.
 
+Size
+----
+
+The size is set mainly by the number of heap levels held in flip-flops. Both
+settings of ``FLOP_LEVELS`` were synthesized at the slow corner from the
+same RTL (``make synth``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FLOP_LEVELS``
+     - Cells
+     - Flip-flops
+     - Clock gates
+     - Macros
+     - Cell area (um\ :sup:`2`)
+     - Routed instances, projected
+   * - 7
+     - 21,719
+     - 8,215
+     - 143
+     - 15
+     - 3,835
+     - about 31,000
+   * - 6
+     - 18,428
+     - 5,978
+     - 79
+     - 17
+     - 3,013
+     - about 26,800
+
+The projection adds to the synthesized cells the taps and end caps of this
+outline (about 3,650), one clock buffer for about 20 sinks, hold buffers at
+0.28 a flip-flop, repair and port buffers (about 1,700), and 1,100 spare
+cells with their tie cells. Scan swaps one flip-flop for one scan flip-flop
+and adds no cell. ``FLOP_LEVELS`` = 7 comes nearest the planned 47,000
+instances and is the setting used. Both settings fall a third short of that
+figure, because the cells are smaller than the plan's first estimate
+(about 4,300 um\ :sup:`2` after scan against 7,000). No logic was added to
+reach a size. The routed block of run 002 had 30,701 instances besides fill,
+decap, taps and end caps, and 3,491 taps and end caps. Its 5,941 hold
+buffers were more than twice the projection's.
+
 Floorplan
 ---------
 
