@@ -115,3 +115,11 @@ covers it.
      - Status allocations carry GrantSize 1, charged to the capacity and to
        the next StartTime.
      - Run ``test=rereport``.
+   * - S7
+     - Found while writing the interface document: with 1,023 T-CONTs queued,
+       the sweep waited for a free slot that only the cutoff's pops could
+       give, while the cutoff waited for the sweep to end.
+     - High
+     - A sweep insert that finds the heap full is not made, ``queued`` stays
+       clear, and the next sweep tries again.
+     - Run ``test=fullheap``.
