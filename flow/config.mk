@@ -61,11 +61,15 @@ export PINS_NORTH = apb_* pclk presetn
 export PINS_SOUTH = scan_* test_mode
 
 # Power grid
+# Straps stay under 0.5 um wide, which keeps their spacing at 0.12 um. The
+# M9 pitch is that of each net. M8 straps lie over the rails (0.27 um apart)
+# and over the macros' supply stripes (0.384 um apart).
 export PDN_TCL = flow/pdn.tcl
-export PDN_STRAP_WIDTH = 1.0
-export PDN_M9_PITCH = 7.2
-export PDN_M8_WIDTH = 0.36
-export PDN_M8_PITCH = 7.02
+export PDN_STRAP_WIDTH = 0.48
+export PDN_M9_PITCH = 1.2
+export PDN_M8_WIDTH = 0.144
+export PDN_MACRO_M8_WIDTH = 0.264
+export PDN_MACRO_STACK_COLUMNS = 2
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -98,7 +102,12 @@ export CTS_SKEW_LIMIT = 30
 # slow corner, in ps, and how far a macro may stray from it
 export CTS_MACRO_ADVANCE = 60
 export CTS_MACRO_TOLERANCE = 20
-export HOLD_SLACK_MARGIN = 10
+# Hold slack, in ps, that repair aims for after the tree and on the global
+# routes. At 0 the repair still pads ends that meet hold narrowly, which
+# covers the few ps that the extracted wires take off the global routes.
+# Hold repair alone may use the delay cells.
+export HOLD_SLACK_MARGIN = 0
+export HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
 
 # Routing and changes
 export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -128,11 +128,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners, with the delay cells free for hold alone
 estimate_parasitics -placement
 repair_timing -setup
 step_time repair_setup
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 step_time repair_hold
 
 # Legalize and check

@@ -6,7 +6,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Draw rails on M1 and M2 and straps on M9, which are the block's supply pins
+# Find the row height and the first ground rail, at the bottom of the core
+# if the first row is R0
+set row_height [[find_site $::env(PLACE_SITE)] getHeight]
+set first_row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] 0]
+set ground_row [expr {[$first_row getOrient] eq "R0" ? 0 : 1}]
+
+# Draw rails on M1 and M2 and straps on M9, which are the block's supply pins.
+# The M9 straps stay under 0.5 um wide, where the spacing rule asks 0.12 um
+# rather than 0.5 or 1 um, so that M9 is covered densest.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -16,37 +24,24 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Keep stacks to one column of cuts, so that the M3 to M7 tracks beside them stay free
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
-# Count the M8 pitch in rows, which must be even to keep each strap on its own net
-set row_height [[find_site $::env(PLACE_SITE)] getHeight]
-set m8_pitch_rows [expr {round([dbu $::env(PDN_M8_PITCH)] / double($row_height))}]
-if {$m8_pitch_rows % 2 != 0 || [dbu $::env(PDN_M8_PITCH)] != $m8_pitch_rows * $row_height} {
-  error "PDN_M8_PITCH of $::env(PDN_M8_PITCH) um is no even number of rows"
-}
-
-# Find the first ground rail, at the bottom of the core if the first row is R0
-set first_row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] 0]
-set ground_row [expr {[$first_row getOrient] eq "R0" ? 0 : 1}]
-
-# Draw narrow M8 straps, each centred on a rail of its own net: VSS six rows
-# up from a ground rail, VDD an odd number of rows above. They form a grid of
-# their own, built after the rails' stacks. In the core grid pdngen takes an
-# M8 strap as an obstruction to the M2 to M9 stacks of the rail under it, and
-# stops on the channels that it cannot repair (PDN-0179). The width leaves
-# the stacks of the other net's rails on either side in the clear. The straps
-# end at the core, since pdngen makes pins of straps that reach the die edge.
-set m8_half_rows [expr {($m8_pitch_rows / 2) | 1}]
+# Draw an M8 strap over every rail, on the rail's own net. M8 runs parallel
+# to the rails, so a strap may not reach the rails beside it, whose stacks
+# pass up to M9. The straps form a grid of their own, built after the
+# rails' stacks, because in the core grid pdngen takes an M8 strap as an
+# obstruction to the stack of the rail under it (PDN-0179). They end at the
+# core, since pdngen makes pins of straps that reach the die edge, and stop
+# at the macro halos.
 define_pdn_grid -name m8_straps -voltage_domains CORE
-add_pdn_stripe -grid m8_straps -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_M8_PITCH) \
-  -offset [um [expr {($ground_row + 6) * $row_height}]] \
-  -spacing [expr {[um [expr {$m8_half_rows * $row_height}]] - $::env(PDN_M8_WIDTH)}]
+add_pdn_stripe -grid m8_straps -layer M8 -width $::env(PDN_M8_WIDTH) -pitch [um [expr {2 * $row_height}]] \
+  -offset [um [expr {$ground_row * $row_height}]] -spacing [expr {[um $row_height] - $::env(PDN_M8_WIDTH)}]
 add_pdn_connect -grid m8_straps -layers {M8 M9} -cut_pitch 0.114
 
-# Stack vias from the M9 straps down to the macros' M4 stripes. Their cuts
-# stand 0.114 um apart, since the default arrays break the spacing of the V6
-# and V8 cuts. The M8 straps stop at the macro halos.
+# Stack vias from every M9 strap down to the macros' M4 supply stripes.
+# Cuts stand 0.114 um apart, since the default arrays break the spacing of
+# the V6 and V8 cuts.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns $::env(PDN_MACRO_STACK_COLUMNS) -cut_pitch 0.114
 
 # Build the grid
 pdngen
@@ -54,8 +49,7 @@ pdngen
 # Remove the rails' single V8 cuts under the M8 straps. Where a strap
 # crosses an M9 strap of its net, right over its own rail, the rail's stack
 # and the strap's array put V8 cuts in the same place, closer than the cut
-# spacing, and at the ends of a strap the two arrays overlap in part. The
-# strap's array stays and takes over the rail's stack at M8.
+# spacing. The strap's array stays and takes over the rail's stack at M8.
 set strap_width [dbu $::env(PDN_M8_WIDTH)]
 set removed_cuts 0
 foreach net_name {VDD VSS} {
@@ -89,17 +83,53 @@ foreach net_name {VDD VSS} {
 }
 puts "Power grid: $removed_cuts V8 cuts of rail stacks under M8 straps removed"
 
+# Draw an M8 strap over each of the macros' M4 supply stripes, on its net.
+# pdngen stacks no vias through M8 shapes of its own grid, so the straps are
+# drawn here, after it. Each one covers the M8 pads of the stacks on its
+# stripe and joins the M9 straps through them. The straps stop short of the
+# macro edges, so that those of abutting macros, whose stripes need not line
+# up, keep their spacing.
+set m8 [[ord::get_db_tech] findLayer M8]
+set strap_half [expr {[dbu $::env(PDN_MACRO_M8_WIDTH)] / 2}]
+set edge_gap [dbu 0.3]
+set macro_straps 0
+foreach net_name {VDD VSS} {
+  set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set transform [$inst getTransform]
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach geom [$mpin getGeometry] {
+        if {[[$geom getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set rect [$geom getBox]
+        $transform apply $rect
+        set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+        odb::dbSBox_create $swire $m8 [expr {[$box xMin] + $edge_gap}] [expr {$y - $strap_half}] \
+          [expr {[$box xMax] - $edge_gap}] [expr {$y + $strap_half}] STRIPE
+        incr macro_straps
+      }
+    }
+  }
+}
+puts "Power grid: $macro_straps M8 straps over the macros"
+
 # Check the grid
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning
 }
 
-# Check that every macro has a VDD and a VSS stack
+# Count each macro's stacks, which must be at least one of each net
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  set counts {}
   foreach net_name {VDD VSS} {
     set stacks 0
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -125,5 +155,7 @@ foreach inst [$block getInsts] {
     if {$stacks == 0} {
       error "macro [$inst getName] has no $net_name stack from the straps"
     }
+    lappend counts $stacks
   }
+  puts [format "Power grid: %s has %d VDD and %d VSS stacks" [$inst getName] {*}$counts]
 }

@@ -14,11 +14,14 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 step_time global_route
 
-# Repair setup and hold on the global routes, at both corners
+# Repair setup and hold on the global routes, at both corners, with the
+# delay cells free for hold alone
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
