@@ -306,7 +306,11 @@ Revision B0
 -----------
 
 Revision B0 adds two changes in metal only, on A0's spare cells. Both are
-designed in now.
+designed in now. The RTL change is ``eco/b0/rtl.patch``, and the gate lists
+against the routed A0 netlist are in ``eco/b0/gates.rst``: 2 gates for the
+minimum grant and 25 for the late-grant flag, flop included, against 30
+each. The A0 netlist keeps no register of ``now`` in the splitter, so the
+late test compares ``issue_deadline`` with the frame timer's ``now``.
 
 1. Minimum grant. A split whose grant would be under 16 words is not
    issued. The entry is put back whole and the map closes. This changes the
@@ -454,16 +458,21 @@ Power grid
 ~~~~~~~~~~
 
 Signals route on M1 to M7 and supplies on M8 and M9. The grid has the cells'
-rails on M1, via stacks, and straps on M8 and M9. No other supply metal lies
-below M8. M8 runs parallel to the rails, so each M8 strap is 0.36 um wide and
-centred on a rail of its own net, one pair every 7.02 um, and the rails of
-the other net beside it stay open for their own via stacks. M9 straps, 1 um
-wide, alternate every 3.6 um and are the block's supply pins. The M8 straps
-stop at the macros' halos. Via stacks from the M9 straps pass through M8 and
-land on each macro's M4 supply stripes, with at least one pair over every
-macro, the 6 um level-7 macros and the 8.36 um burst table included.
-The IR-drop limit of 3% per rail is the block's share. IR drop is judged with
-the chip's feed points as the sources, never with every strap end.
+rails, via stacks, and straps on M8 and M9. No other supply metal lies below
+M8. M9 straps are 0.48 um wide at a 1.2 um pitch for each net and are the
+block's supply pins. M8 runs parallel to the rails, so over the cell rows a
+0.144 um M8 strap sits on every rail, on that rail's own net, and blocks no
+other rail's stack. Over the macros, where there are no rails, 0.264 um M8
+straps lie on the macros' M4 stripes. Two-column via stacks from M9 land on
+every macro's M4 supply stripes at every crossing, about 700 for each net on
+a 256x64 macro and about 90 on a 64x28 one. The IR-drop limit of 3% per rail
+is the block's share. IR drop is judged with
+the chip's feed points as the sources, never with every strap end. The feed
+points assumed are the chip's bumps, each net's 50 um apart (VDD at 25 + 50i,
+25 + 50j um and VSS at 50i, 50j um), each a 16 um pad over the M9 straps
+under it. With both nets' bumps on one 50 um checkerboard, the drop on VSS
+was 4.7% under the heap macros, so the chip's bump plan must confirm the
+denser pattern.
 
 Clock plan
 ----------

@@ -41,3 +41,11 @@ commit it ran on.
      - 0
      - 0
      - 5,320.5
+   * - `004 <004-grid-and-hold.rst>`_
+     - GDS, sign-off groups
+     - +126
+     - 0
+     - +0.96 (FF)
+     - 0
+     - 0
+     - not read
