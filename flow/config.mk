@@ -103,10 +103,12 @@ export CTS_SKEW_LIMIT = 30
 export CTS_MACRO_ADVANCE = 60
 export CTS_MACRO_TOLERANCE = 20
 # Hold slack, in ps, that repair aims for after the tree and on the global
-# routes. At 0 the repair still pads ends that meet hold narrowly, which
-# covers the few ps that the extracted wires take off the global routes.
+# routes, on top of the SDC's 8 ps hold uncertainty. At 0 the fast corner
+# ended at +1.0 ps (run 004); timed flat in the chip, hold at the block's
+# own registers can read a few ps worse than the block alone, so 6 ps are
+# kept for integration (run 005: +5.8 ps at FF for 2,300 more cells).
 # Hold repair alone may use the delay cells.
-export HOLD_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 6
 export HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
 
 # Routing and changes
