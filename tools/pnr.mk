@@ -23,7 +23,7 @@ define run_stage
 	tail -n 1 $(RESULTS_DIR)/$(1)/runtime.txt
 endef
 
-.PHONY: floorplan place cts route eco layout-image doc-image grid-image check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts route eco views layout-image doc-image grid-image check-floorplan check-floorplan-bad \
   clock-report clock-report-bad check-slvt check-slvt-bad check-keepout check-keepout-bad gds
 
 floorplan: $(call STAGE_DB,floorplan)
@@ -151,3 +151,32 @@ $(GDS_FILE): $(RESULTS_DIR)/route/$(DESIGN_NAME).def scripts/def2gds.py
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cell-gds $(GDS_CELLS) --black-box fakeram \
 	  > $(RESULTS_DIR)/route/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/route/gds.log; exit 1; }
 	tail -n 1 $(RESULTS_DIR)/route/gds.log
+
+# Hand-off views: abstract, SDC, netlist, parasitics and GDS of the routed
+# block, and a timing model for each corner, written in a session of its own
+VIEWS_DIR = $(RESULTS_DIR)/views
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .sdc .v .spef .gds $(foreach c,$(CORNERS),_$(c).lib))
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(call STAGE_DB,route) flow/views.tcl $(SDC_FILE)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER= $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+	  || { tail -n 40 $(VIEWS_DIR)/views.log; exit 1; }
+	grep "^views:" $(VIEWS_DIR)/views.log
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.sdc .v .spef): $(VIEWS_DIR)/$(DESIGN_NAME).lef ;
+
+# The timing models leave out the SDC's driving cell, which the chip's own
+# drivers replace
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(call STAGE_DB,route) flow/views.tcl $(SDC_FILE)
+	mkdir -p $(VIEWS_DIR)
+	grep -q "^set_driving_cell" $(SDC_FILE) || { echo "views: no set_driving_cell in $(SDC_FILE)"; exit 1; }
+	grep -v "^set_driving_cell" $(SDC_FILE) > $(VIEWS_DIR)/model_$*.sdc
+	VIEW_CORNER=$* CORNERS=$* SDC_FILE=$(VIEWS_DIR)/model_$*.sdc $(PNR) -exit flow/views.tcl \
+	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 40 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	grep "^views:" $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(GDS_FILE)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
