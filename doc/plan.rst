@@ -521,3 +521,7 @@ register both directions alike, so each ready signal has its link's budget
 cells, and LVT elsewhere.
 
 The block is one level, so flat timing across a hierarchy does not apply.
+Hold repair aims at 6 ps of slack beyond the 8 ps hold uncertainty, at
+both corners, since hold at a block's registers has read a few ps worse
+when timed flat in a chip than when timed alone. The integration notes give
+the slack that results and the views that the chip times the block with.

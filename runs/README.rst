@@ -49,3 +49,19 @@ commit it ran on.
      - 0
      - 0
      - not read
+   * - `005 <005-whole-signoff.rst>`_
+     - Sign-off (OPEN: record), then recorded
+     - +111.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 5,102.6
+   * - `006 <006-signoff-pass.rst>`_
+     - Sign-off (PASS)
+     - +111.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 5,102.6

@@ -1,0 +1,156 @@
+Integration notes for dba_sched
+===============================
+
+What the chip needs to place, power, clock and time the eight copies of
+``dba_sched``. The ports, registers and transfer rules are in the interface
+document; the floorplan, grid and clock plan are in the plan. Figures come
+from run 005, the whole sign-off run on the flow of commit 3bf82ae (see
+the runs table).
+
+Views
+-----
+
+``make views`` builds the hand-off views of the routed block into
+``build/dba_sched/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dba_sched.gds``
+     - The routed layout, cells merged, macros as empty cells named as the
+       kit's fakeram views, which the chip's merge fills
+   * - ``dba_sched.lef``
+     - Abstract: outline, pins, and each layer used inside blocked
+   * - ``dba_sched.v``
+     - The routed netlist, fill and taps included
+   * - ``dba_sched.spef``
+     - Parasitics extracted from the routed layout; one set serves every
+       corner, since the kit has one set of extraction rules
+   * - ``dba_sched.sdc``
+     - The functional-mode constraints, written out after the tree, with
+       the port budgets resolved against the measured clock arrival
+   * - ``dba_sched_slow.lib``, ``dba_sched_fast.lib``
+     - Timing models at SS and FF, each written in a session with that
+       corner alone, from the constraints without the input driving cell,
+       so that the chip's own drivers are not counted twice
+
+The macros have typical views only, so every figure that rests on them
+(read paths, power, IR drop) is an estimate. The timing models have not
+been read back into a chip-level run here, and no flat timing with the
+chip's logic has been run.
+
+Outline and placement
+---------------------
+
+The die is 200.502 x 127.44 um (25,552 um\ :sup:`2`), the core inset by
+2.16 um on every side. The block has one orientation as built (R0). Its
+pins lie on the west edge (report link, ``frame_sync``, ``clk``,
+``rst_n``) and the east edge (allocation link) on M4, and on the north
+edge (APB, ``pclk``, ``presetn``) and the south edge (scan, ``test_mode``)
+on M5. A copy mirrored about the vertical axis swaps the west and east
+pins, so the report and allocation links then face the other way.
+
+The north-east 20 x 20 um of the die is kept free of cells and of wires on
+M1 to M5 for the chip's process monitor. M6 and M7 stay open to the
+block's wires there (run 005 routed one segment on each), so the monitor's
+own wiring must stay on M5 and below.
+
+Power
+-----
+
+The block's supply pins are its M9 straps: 0.48 um wide at a 1.2 um pitch
+for each net, VDD and VSS, over the whole die. M8 runs under them, in the
+direction of the cell rows. The chip joins the block on M9 only.
+
+The static drop was judged with the chip's bumps as the only sources: each
+net's bumps 50 um apart (VDD at 25 + 50i, 25 + 50j um, VSS at 50i, 50j um
+from the die's lower left), each a 16 um pad over the M9 straps under it.
+On that pattern run 005 gave 2.28% on VDD and 1.51% on VSS against the 3%
+limit, at 67.9 mW on the workload run at the typical corner, 62.3 mW of it
+in the macros. With both nets on one 50 um checkerboard, VSS reached 4.7%.
+The chip's bump plan must confirm the denser pattern, or give the pattern
+it has, before the drop can be taken as final.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion delay, SS (mean at registers)
+     - Skew, SS
+   * - ``clk``
+     - 1,176 ps (850 MHz); 10 ns in scan shift
+     - 245.8 ps (233.9 to 257.4 ps)
+     - 23.5 ps over 8,255 registers
+   * - ``pclk``
+     - 10 ns
+     - 106.0 ps (104.3 to 109.4 ps)
+     - 5.1 ps over 94 registers
+
+The macros are clocked 53 to 57 ps ahead of the registers (plan: 60 ps,
+within 20 ps). The port budgets of the constraints count from the mean
+clock arrival at the registers, so the chip's tree must deliver ``clk`` and
+``pclk`` to the block's clock pins at the insertion delay that its other
+registers on those clocks see, less the figures above. ``clk`` and ``pclk``
+are unrelated; the one crossing between them is inside the block.
+
+Timing margins
+--------------
+
+Setup slack at SS is +112 ps on ``clk``. Hold slack is +5.6 ps at FF and
++22.7 ps at SS, on top of the 8 ps hold uncertainty. Hold repair aimed at
+6 ps of margin, since hold at a block's registers has read a few ps worse
+when timed flat in a chip than when timed alone. Inputs and outputs meet
+the interface's budgets: reports 470 ps and frame sync 590 ps in, the
+allocation link 530 ps out, APB 4.0 ns in and 4.5 ns out.
+
+Resets and test
+---------------
+
+``rst_n`` and ``presetn`` assert asynchronously and are released through
+two-flop synchronizers inside the block; the chip needs no synchronizer of
+its own. ``test_mode`` high bypasses both synchronizers and must be low in
+function. ``scan_en`` selects shift. Eight chains: ``scan_in[0:6]`` to
+``scan_out[0:6]`` shift on ``clk``, ``scan_in[7]`` to ``scan_out[7]`` on
+``pclk``, at 100 MHz. The chains are stitched by placement from flip-flops
+with an inverted output only, so a chain with an odd number of inversions
+gives its data out inverted. ``make scan-shift`` shifts through every chain
+of the routed netlist; in run 005:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Out
+   * - 0
+     - ``clk``
+     - 1,178
+     - as shifted in
+   * - 1 to 6
+     - ``clk``
+     - 1,179 each
+     - inverted
+   * - 7
+     - ``pclk``
+     - 91
+     - inverted
+
+8,343 scan flip-flops in all; a full load takes 1,179 shift cycles.
+
+Spare cells
+-----------
+
+1,100 spare cells, 3.78% of the 29,070 instances without fill, decap and
+taps, with no logic cell farther than 13.24 um from a cluster's centre (run
+005). Their inputs are tied, and the spare flip-flops are on scan chains
+and on ``clk`` or ``pclk`` leaves. ``make spare-map SPARE_STAGE=route``
+checks these rules and writes the map of the spare clusters, each with its
+place, clock and cell mix, to
+``build/checks/spare/spare_map_route.rpt``.

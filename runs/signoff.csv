@@ -1,0 +1,15 @@
+name,figure,value
+dba_sched,bench_map_cycles,533
+dba_sched,cell_area_um2,5102.61
+dba_sched,core_area_um2,24153.9
+dba_sched,die_area_um2,25552
+dba_sched,excepted_endpoints,372
+dba_sched,exceptions,12
+dba_sched,hold_slack_ns,0.005616
+dba_sched,max_delays_ns,11.176
+dba_sched,period_ns,1.176
+dba_sched,power_mw,67.8563
+dba_sched,setup_slack_ns,0.111918
+dba_sched,synth_cells,21704
+dba_sched,timed_endpoints,35538
+dba_sched,wire_length_um,219753

@@ -16,41 +16,51 @@ the north-east corner.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Runs are recorded in [runs/](runs/README.rst).
+Figures come from the runs named in the last column. Runs are recorded in
+[runs/](runs/README.rst). Run 005 is the whole sign-off from an empty build
+on the flow of commit 3bf82ae and the RTL of commit a031b57; run 006 is the
+sign-off run on the same build once run 005's figures were recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 850 MHz, setup slack >= 0 | +126 ps setup, +14.5 ps hold | 004 |
-| Hold at FF | >= 0 | +0.96 ps | 004 |
-| Map of 256 allocations after the cutoff | <= 600 cycles | 533 cycles | 003 |
-| Static IR drop | <= 3% per rail | VDD 2.28%, VSS 1.51% | 004 |
-| SLVT share | <= 32% of cells | 0.9% | 003, 004 |
-| Outline | 1.6:1 at 54% starting utilization | die 200.502 x 127.44 um (25,552 um2), core 196.182 x 123.12 um at 54.0% | 003 |
-| Keep-out, north-east | 20 x 20 um, no cells, no M1-M5 signals | clean | 003, 004 |
-| Routing layers | signals M1-M7, power M8-M9 | met (sign-off routing check) | 003 |
-| Spare cells | >= 2% of instances, every cell within 15 um | 3.58%, 13.22 um | 003 |
-| Clock skew, register leaves | <= 30 ps (plan) | 23.5 ps SS | 003 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 006 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 850 MHz, setup slack >= 0 | +111.9 ps setup, +22.7 ps hold | 006 |
+| Hold at FF | >= 0 | +5.6 ps | 006 |
+| Map of 256 allocations after the cutoff | <= 600 cycles | 533 cycles | 006 |
+| Static IR drop | <= 3% per rail | VDD 2.28%, VSS 1.51% | 006 |
+| SLVT share | <= 32% of cells | 0.8% | 005 |
+| Outline | 1.6:1 at 54% starting utilization | die 200.502 x 127.44 um (25,552 um2), core 196.182 x 123.12 um at 54.0%; 57.2% routed | 006 |
+| Keep-out, north-east | 20 x 20 um, no cells, no M1-M5 signals | clean | 005 |
+| Routing layers | signals M1-M7, power M8-M9 | met (sign-off routing check) | 006 |
+| Spare cells | >= 2% of instances, every cell within 15 um | 3.78% (1,100 of 29,070), 13.24 um | 005 |
+| Clock skew, register leaves | <= 30 ps (plan) | 23.5 ps at SS | 005 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% | 99.8% and 99.3%; 30 of 30 and 20 of 20 | 006 |
 | B0 changes | <= 30 gates each | 2 and 25 gates (drafted, not made) | eco/b0 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | FAIL in run 003 (ir, structure, record); ir and structure since fixed, no whole run since | 003, 004 |
 
-Run 003 is the whole sign-off on commit 3b33b68. Run 004 is the reworked
-grid, judged by sign-off's power, ir, slack, grid, routing, drc, lvs, clocks
-and electrical checks alone. Power and IR drop rest on the fakeram views,
-which have typical timing only, so those figures are estimates.
+Power and IR drop rest on the fakeram views, which have typical timing
+only, so those figures and every path through a macro are estimates. The
+drc check ran the kit's deck on 55 of the die's 273 windows, as drawn by
+its seed, and ASAP7 has no LVS deck, so lvs traced metal and vias to the
+cells' pins only. Integration figures (views, clocks, power feed points,
+scan chains) are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the whole RTL, the testbench and its
 reference model, constraints for both modes, synthesis, the layout flow to
-GDS, the project's own checks, and the B0 gate lists.
+GDS, hand-off views (`make views`), the project's own checks, and the B0
+gate lists. Revision A0 passes sign-off (run 006), and `signoff/pending` is
+empty.
 
 RTL freeze: the RTL of commit a031b57 is frozen. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Open: a whole sign-off run on the reworked grid and its record
-(`signoff/pending`), the chip's confirmation of the bump pattern, the thin
-hold slack at FF, and revision B0 as an ECO. The block is not signed off.
+Open: the chip's confirmation of the bump pattern that IR drop was judged
+on (see the integration notes), and revision B0 as an ECO on A0's routed
+database, with its own sign-off. The B0 gate lists name nets of an earlier
+A0 layout: two of their nets are named differently in the layout of run
+005, so the lists must be redrawn against it before the ECO.
 
 ## Use
 
@@ -66,6 +76,7 @@ place and route, simulation and equivalence tools named in
 | `make floorplan place cts route gds` | Layout stages, each saving its database |
 | `make checks` | Scan shift, four-state reset and spare-map checks |
 | `make signoff` | The whole sign-off run |
+| `make views` | Hand-off views of the routed block: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 
 Test command: `make ci`. It runs the bench, design and lock checks of
 sign-off with coverage and mutants, synthesis, the layout flow through
