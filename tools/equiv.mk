@@ -4,7 +4,8 @@
 # layout netlist against the RTL, without synthesis hints, took over 5 minutes.
 
 EQUIV_STAGE ?= place
-EQUIV_DIR := build/dba_sched/$(EQUIV_STAGE)/equiv
+EQUIV_DIR ?= build/dba_sched/$(EQUIV_STAGE)/equiv
+EQUIV_RENAME ?=
 EQUIV_NETLIST := build/dba_sched/$(EQUIV_STAGE)/dba_sched.v
 EQUIV_LIBERTY = $(SYNTH_LIBERTY) \
   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
@@ -12,12 +13,16 @@ EQUIV_LIBERTY = $(SYNTH_LIBERTY) \
 .PHONY: equiv-place
 
 # The scan outputs are taken off both netlists, and scan_en and test_mode are
-# held at 0, so the function alone is compared.
-equiv-place: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml.in
+# held at 0, so the function alone is compared. EQUIV_RENAME names registers
+# that a metal change put on spare flip-flops, renamed in the copy that is
+# proved.
+equiv-place: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml.in $(EQUIV_RENAME)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/eq
 	@python3 scripts/strip_port.py --top dba_sched $(SYNTH_NETLIST) scan_out > $(EQUIV_DIR)/eq/synth.v
 	@python3 scripts/strip_port.py --top dba_sched $(EQUIV_NETLIST) scan_out > $(EQUIV_DIR)/eq/layout.v
+	@$(if $(EQUIV_RENAME),python3 scripts/rename_cells.py $(EQUIV_DIR)/eq/layout.v $(EQUIV_RENAME) > $(EQUIV_DIR)/eq/renamed.v \
+	  && mv $(EQUIV_DIR)/eq/renamed.v $(EQUIV_DIR)/eq/layout.v,true)
 	@sed -e "s|@LIBERTY@|$$(for lib in $(EQUIV_LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done | sed 's/, $$//')|" \
 	  tools/equiv.yaml.in > $(EQUIV_DIR)/eq/job.yaml
 	@echo "equiv: proving $(EQUIV_NETLIST) against $(SYNTH_NETLIST), log in $(EQUIV_DIR)/eq/eqcheck.log"

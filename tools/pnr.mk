@@ -23,7 +23,7 @@ define run_stage
 	tail -n 1 $(RESULTS_DIR)/$(1)/runtime.txt
 endef
 
-.PHONY: floorplan place cts route eco views layout-image doc-image grid-image check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts route eco eco-gds views layout-image doc-image grid-image check-floorplan check-floorplan-bad \
   clock-report clock-report-bad check-slvt check-slvt-bad check-keepout check-keepout-bad gds
 
 floorplan: $(call STAGE_DB,floorplan)
@@ -43,7 +43,11 @@ $(call STAGE_DB,cts): $(call STAGE_DB,place) $(CTS_SCRIPTS)
 $(call STAGE_DB,route): $(call STAGE_DB,cts) $(ROUTE_SCRIPTS)
 	$(call run_stage,route)
 
-eco: $(call STAGE_DB,route)
+# The metal change of a later revision on the routed database
+export ECO_TCL ?= eco/b0/eco.tcl
+export ECO_SPARES ?= eco/b0/spares.txt
+eco: $(call STAGE_DB,eco)
+$(call STAGE_DB,eco): $(call STAGE_DB,route) $(STAGE_COMMON) flow/eco.tcl flow/timing_reports.tcl $(ECO_TCL) $(ECO_SPARES)
 	$(call run_stage,eco)
 
 # Each stage writes its DEF with its database
@@ -146,11 +150,13 @@ check-keepout-bad:
 GDS_FILE = $(RESULTS_DIR)/route/$(DESIGN_NAME).gds
 GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(GDS_FILE)
-$(GDS_FILE): $(RESULTS_DIR)/route/$(DESIGN_NAME).def scripts/def2gds.py
+eco-gds: $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds
+$(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds: $(RESULTS_DIR)/%/$(DESIGN_NAME).gds: \
+  $(RESULTS_DIR)/%/$(DESIGN_NAME).def scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cell-gds $(GDS_CELLS) --black-box fakeram \
-	  > $(RESULTS_DIR)/route/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/route/gds.log; exit 1; }
-	tail -n 1 $(RESULTS_DIR)/route/gds.log
+	  > $(RESULTS_DIR)/$*/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/$*/gds.log; exit 1; }
+	tail -n 1 $(RESULTS_DIR)/$*/gds.log
 
 # Hand-off views: abstract, SDC, netlist, parasitics and GDS of the routed
 # block, and a timing model for each corner, written in a session of its own

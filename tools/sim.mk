@@ -1,10 +1,10 @@
 # Simulation recipes: the bench's runs in Verilator (two-state) and in Poppy (four-state)
 
-SIM_DIR := build/sim
+SIM_DIR ?= build/sim
 SIM_TOP := dba_sched_tb
-SIM_RUNS := workload spine rereport reset_core reset_apb holdoff capacity fullheap wrap regs poll
+SIM_RUNS ?= workload spine rereport reset_core reset_apb holdoff capacity fullheap wrap regs poll
 SIM_SEED ?= 1
-SIM_SOURCES := $(sort $(wildcard models/*.sv)) $(sort $(wildcard rtl/*.sv)) tb/dba_sched_model_pkg.sv tb/dba_sched_tb.sv
+SIM_SOURCES ?= $(sort $(wildcard models/*.sv)) $(sort $(wildcard rtl/*.sv)) tb/dba_sched_model_pkg.sv tb/dba_sched_tb.sv
 SIM_PLUSARGS = +test=$(1) +seed=$(SIM_SEED) +period_ns=1.176
 VERILATOR_DIR := $(SIM_DIR)/verilator
 VERILATOR_BIN := $(VERILATOR_DIR)/V$(SIM_TOP)
