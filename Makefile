@@ -40,3 +40,83 @@ own-checks:
 	$(MAKE) check-slvt SLVT_DEF=$(RESULTS_DIR)/route/$(TOP).def
 	$(MAKE) check-keepout KEEPOUT_DEF=$(RESULTS_DIR)/route/$(TOP).def
 	$(MAKE) clock-report CLOCK_STAGE=route
+
+# Revision B0: the RTL and bench of A0 with the patches of eco/b0, in a copy
+B0_DIR := build/b0
+B0_RTL = $(sort $(wildcard rtl/*.sv))
+B0_RTL_STAMP := $(B0_DIR)/rtl.stamp
+B0_TB_STAMP := $(B0_DIR)/tb.stamp
+B0_SIM_SOURCES = $(sort $(wildcard models/*.sv)) $(addprefix $(B0_DIR)/,$(B0_RTL)) \
+  $(B0_DIR)/tb/dba_sched_model_pkg.sv $(B0_DIR)/tb/dba_sched_tb.sv
+B0_SIM_RUNS = $(SIM_RUNS) late
+
+.PHONY: b0-sources b0-sim b0-synth b0-eqcheck b0-equiv
+
+b0-sources: $(B0_RTL_STAMP) $(B0_TB_STAMP)
+
+$(B0_RTL_STAMP): $(B0_RTL) eco/b0/rtl.patch
+	rm -rf $(B0_DIR)/rtl
+	mkdir -p $(B0_DIR)
+	cp -r rtl $(B0_DIR)/
+	patch -s -p1 -d $(B0_DIR) < eco/b0/rtl.patch
+	touch $@
+
+$(B0_TB_STAMP): $(wildcard tb/*.sv) eco/b0/tb.patch
+	rm -rf $(B0_DIR)/tb
+	mkdir -p $(B0_DIR)
+	cp -r tb $(B0_DIR)/
+	patch -s -p1 -d $(B0_DIR) < eco/b0/tb.patch
+	touch $@
+
+# Every bench run on the B0 sources, in the two-state simulator
+b0-sim: $(B0_RTL_STAMP) $(B0_TB_STAMP)
+	$(MAKE) sim-verilator SIM_DIR=$(B0_DIR)/sim SIM_SOURCES="$(B0_SIM_SOURCES)" SIM_RUNS="$(B0_SIM_RUNS)"
+
+# Synthesis of the B0 RTL and its proof against that RTL
+B0_SYNTH_ARGS = SYNTH_DIR=$(B0_DIR)/synth SYNTH_SOURCES="$(addprefix $(B0_DIR)/,$(B0_RTL))"
+b0-synth: $(B0_RTL_STAMP)
+	$(MAKE) synth $(B0_SYNTH_ARGS)
+
+b0-eqcheck: b0-synth
+	$(MAKE) eqcheck $(B0_SYNTH_ARGS)
+
+# The B0 layout netlist against the B0 synthesized netlist
+b0-equiv: b0-synth eco
+	$(MAKE) equiv-place EQUIV_STAGE=eco EQUIV_DIR=$(B0_DIR)/equiv SYNTH_NETLIST=$(B0_DIR)/synth/dba_sched.v \
+	  EQUIV_RENAME=eco/b0/register_map.txt
+
+# Layer XOR of A0 and B0: no layer below M1 may differ
+XOR_A ?= $(RESULTS_DIR)/route/$(TOP).gds
+XOR_B ?= $(RESULTS_DIR)/eco/$(TOP).gds
+XOR_DIR := build/b0/xor
+XOR_BAD_DIR := $(XOR_DIR)/bad
+XOR_RUN = $(PYTHON_EXE) scripts/gds_xor.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --threads 4
+XOR_PLANT = $(PYTHON_EXE) scripts/gds_plant.py --top $(TOP)
+
+.PHONY: b0-xor b0-xor-bad
+
+b0-xor:
+	mkdir -p $(XOR_DIR)
+	$(XOR_RUN) $(XOR_A) $(XOR_B) $(TOP) --report $(XOR_DIR)/xor.rpt
+
+# Planted copies of A0: a moved cell and an unmapped layer must fail, an M2
+# wire must pass with M2 reported, and so must A0 against itself
+b0-xor-bad:
+	mkdir -p $(XOR_BAD_DIR)
+	$(XOR_PLANT) $(XOR_A) tests/cases/xor_bad.txt $(XOR_BAD_DIR)/moved.gds
+	if $(XOR_RUN) $(XOR_A) $(XOR_BAD_DIR)/moved.gds $(TOP) --report $(XOR_BAD_DIR)/moved.rpt; then \
+	  echo "b0-xor-bad: the moved cell passed"; exit 1; fi
+	grep -q '^FAIL xor: .*layers below M1 differ: .* 7/0 ' $(XOR_BAD_DIR)/moved.rpt
+	$(XOR_PLANT) $(XOR_A) tests/cases/xor_bad_layer.txt $(XOR_BAD_DIR)/layer.gds
+	if $(XOR_RUN) $(XOR_A) $(XOR_BAD_DIR)/layer.gds $(TOP) --report $(XOR_BAD_DIR)/layer.rpt; then \
+	  echo "b0-xor-bad: the unmapped layer passed"; exit 1; fi
+	grep -q '^FAIL xor: layers not placed above or below M1: 63/0' $(XOR_BAD_DIR)/layer.rpt
+	if $(XOR_RUN) $(XOR_A) $(XOR_A) missing_top --report $(XOR_BAD_DIR)/top.rpt; then \
+	  echo "b0-xor-bad: a missing top cell passed"; exit 1; fi
+	grep -q '^FAIL xor: top cell missing_top not found' $(XOR_BAD_DIR)/top.rpt
+	$(XOR_PLANT) $(XOR_A) tests/cases/xor_bad_metal.txt $(XOR_BAD_DIR)/metal.gds
+	$(XOR_RUN) $(XOR_A) $(XOR_BAD_DIR)/metal.gds $(TOP) --report $(XOR_BAD_DIR)/metal.rpt
+	grep -q '^PASS xor: .*M1 and above differ on 20/0 [^,]*(information)$$' $(XOR_BAD_DIR)/metal.rpt
+	$(XOR_RUN) $(XOR_A) $(XOR_A) $(TOP) --report $(XOR_BAD_DIR)/self.rpt
+	grep -q '^PASS xor: .*M1 and above identical$$' $(XOR_BAD_DIR)/self.rpt
+	@echo "b0-xor-bad: moved cell and unmapped layer fail, M2 wire and A0 against itself pass"

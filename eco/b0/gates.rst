@@ -2,8 +2,10 @@ Revision B0 gate lists
 ----------------------
 
 Revision B0 is made on A0's spare cells by changes in metal only. The gate
-lists below are drawn against the routed A0 netlist, so every existing net
-and instance carries that netlist's name. Each new net is named with the
+lists below are drawn against the routed A0 netlist that passed sign-off
+(run 006), so every existing net and instance carries that netlist's name.
+A layout built by other flow settings names its repair buffers' nets
+differently, and the lists must then be drawn again. Each new net is named with the
 prefix ``b0_``. A spare cell is used where it stands, with its inputs taken
 off its cluster's tie net, so no instance is added, moved or resized and the
 clock tree is not touched.
@@ -161,11 +163,11 @@ The compare reads these nets of the registers:
      - ``net8``
      - ``_00183_``
      - ``_13636_``
-     - ``net5620``
+     - ``_01340_``
    * - 5
      - 
      - ``net10``
-     - ``net7331``
+     - ``_13637_``
      - 
    * - 6
      - 
@@ -255,12 +257,12 @@ The compare reads these nets of the registers:
    * - ``b0_late_carry5``
      - OAI22x1
      - ``spare_051_05_oai22x1``
-     - ``A1=net8``, ``A2=net5620``, ``B1=b0_late_carry4``, ``B2=b0_late_both4``
-     - 26.2
+     - ``A1=net8``, ``A2=_01340_``, ``B1=b0_late_carry4``, ``B2=b0_late_both4``
+     - 26.3
    * - ``b0_late_carry6``
      - MAJx2
      - ``spare_064_06_majx2``
-     - ``A=net10``, ``B=net7331``, ``C=b0_late_carry5``
+     - ``A=net10``, ``B=_13637_``, ``C=b0_late_carry5``
      - 28.7
    * - ``b0_late_carry7``
      - MAJx2

@@ -18,8 +18,8 @@ gate 2 late_carry3      024_05  OAI22x1  A1=net5 A2=_01338_ B1=@late_carry2 B2=@
 gate 2 late_either3     051_00  NAND2x1  A=_12480_ B=_01339_
 gate 2 late_carry4      051_03  AOI22x1  A1=_00182_ A2=_13635_ B1=@late_carry3 B2=@late_either3
 gate 2 late_both4       051_01  NOR2x1   A=_00183_ B=_13636_
-gate 2 late_carry5      051_05  OAI22x1  A1=net8 A2=net5620 B1=@late_carry4 B2=@late_both4
-gate 2 late_carry6      064_06  MAJx2    A=net10 B=net7331 C=@late_carry5
+gate 2 late_carry5      051_05  OAI22x1  A1=net8 A2=_01340_ B1=@late_carry4 B2=@late_both4
+gate 2 late_carry6      064_06  MAJx2    A=net10 B=_13637_ C=@late_carry5
 gate 2 late_carry7      015_06  MAJx2    A=_00185_ B=_13638_ C=@late_carry6
 gate 2 late_carry8      014_06  MAJx2    A=_00186_ B=_13639_ C=@late_carry7
 gate 2 late_carry9      051_06  MAJx2    A=_00187_ B=_13640_ C=@late_carry8
