@@ -85,6 +85,44 @@ b0-equiv: b0-synth eco
 	$(MAKE) equiv-place EQUIV_STAGE=eco EQUIV_DIR=$(B0_DIR)/equiv SYNTH_NETLIST=$(B0_DIR)/synth/dba_sched.v \
 	  EQUIV_RENAME=eco/b0/register_map.txt
 
+# Spare cells of the B0 gate lists, on the A0 layout they are drawn against
+B0_SPARE_DEF ?= $(RESULTS_DIR)/route/$(TOP).def
+.PHONY: b0-spares b0-spares-bad b0-rename-bad b0-checks b0-signoff b0-signoff-run
+
+b0-spares: $(B0_SPARE_DEF)
+	B0_DEF=$(B0_SPARE_DEF) $(OPENROAD) -exit -no_init eco/b0/check_spares.tcl > $(B0_DIR)/spares.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_spares)" $(B0_DIR)/spares.log; exit $$status
+
+# The spare check must fail on a list that asks one cluster for two MAJx2
+b0-spares-bad: $(B0_SPARE_DEF)
+	mkdir -p $(B0_DIR)
+	if B0_DEF=$(B0_SPARE_DEF) B0_SPARES=tests/cases/b0_spares_bad.txt $(OPENROAD) -exit -no_init eco/b0/check_spares.tcl \
+	    > $(B0_DIR)/spares_bad.log 2>&1; then \
+	  echo "b0-spares-bad: the bad list passed"; exit 1; fi
+	grep -q "^FAIL gate second_majority: cluster 024 holds no free MAJx2" $(B0_DIR)/spares_bad.log \
+	  || { tail -n 5 $(B0_DIR)/spares_bad.log; echo "b0-spares-bad: the second MAJx2 was not refused"; exit 1; }
+	echo "b0-spares-bad: failed on tests/cases/b0_spares_bad.txt as expected"
+
+# The rename for the proof must refuse a cell that the netlist lacks
+b0-rename-bad: $(RESULTS_DIR)/eco/$(TOP).v
+	mkdir -p $(B0_DIR)
+	if python3 scripts/rename_cells.py $< tests/cases/register_map_bad.txt > $(B0_DIR)/rename_bad.v 2> $(B0_DIR)/rename_bad.log; then \
+	  echo "b0-rename-bad: a missing cell was renamed"; exit 1; fi
+	grep -q "is declared 0 times" $(B0_DIR)/rename_bad.log
+	echo "b0-rename-bad: failed on tests/cases/register_map_bad.txt as expected"
+
+# The project's own B0 checks: proofs, spare cells and the layer XOR
+b0-checks: b0-sim b0-eqcheck b0-equiv b0-spares b0-xor
+
+# Whole B0 sign-off: the metal change and its GDS, the B0 sources and
+# synthesis, the sign-off command on its own configuration, then own checks
+b0-signoff: eco-gds $(B0_RTL_STAMP) $(B0_TB_STAMP) b0-synth
+	$(MAKE) b0-signoff-run
+	$(MAKE) b0-checks
+
+b0-signoff-run:
+	signoff run signoff/dba_sched_b0.toml --out build/signoff/dba_sched-b0
+
 # Layer XOR of A0 and B0: no layer below M1 may differ
 XOR_A ?= $(RESULTS_DIR)/route/$(TOP).gds
 XOR_B ?= $(RESULTS_DIR)/eco/$(TOP).gds
@@ -99,8 +137,8 @@ b0-xor:
 	mkdir -p $(XOR_DIR)
 	$(XOR_RUN) $(XOR_A) $(XOR_B) $(TOP) --report $(XOR_DIR)/xor.rpt
 
-# Planted copies of A0: a moved cell and an unmapped layer must fail, an M2
-# wire must pass with M2 reported, and so must A0 against itself
+# Planted copies of A0: a moved cell, an unmapped layer and a missing top cell
+# must fail, an M2 wire must pass with M2 reported, and so must A0 against itself
 b0-xor-bad:
 	mkdir -p $(XOR_BAD_DIR)
 	$(XOR_PLANT) $(XOR_A) tests/cases/xor_bad.txt $(XOR_BAD_DIR)/moved.gds

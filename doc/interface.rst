@@ -520,3 +520,29 @@ and ``scan_en`` high enables every clock gate and shifts the chains from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 are clocked by ``clk`` and
 chain 7 by ``pclk``. The chain lengths are given in the plan. Functional
 behaviour requires ``scan_en`` and ``test_mode`` low.
+
+Revision B0
+-----------
+
+Revision B0 changes two behaviours. Everything else is as in A0.
+
+Minimum grant
+~~~~~~~~~~~~~
+
+Step 5 of map building reads: if ``avail`` < 1, or if ``request`` >
+``avail`` and ``avail`` < 16, the entry is put back into the heap unchanged
+and the map closes. A split therefore always grants at least 16 words.
+Every other step is unchanged.
+
+Late-grant flag
+~~~~~~~~~~~~~~~
+
+Bit 8 of ``STATUS`` is ``LATE`` (read, write 1 to clear, reset 0). It is
+set by every entry popped from the heap whose deadline has passed, that is
+whose ``now`` - ``deadline``, taken as a signed 12-bit number, is greater
+than 0. ``now`` is the value of the frame in which the entry is popped. An
+entry counts whatever step 1, 5 or 7 then does with it, and so does an
+entry popped after the map has closed and put back. A write to ``STATUS``
+with ``apb_pstrb[1]`` set and ``apb_pwdata[8]`` = 1 clears the flag. If a
+late entry is popped in the cycle in which the clear takes effect, the flag
+stays set, so no late entry is lost.

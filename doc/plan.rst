@@ -305,21 +305,35 @@ the same way.
 Revision B0
 -----------
 
-Revision B0 adds two changes in metal only, on A0's spare cells. Both are
-designed in now. The RTL change is ``eco/b0/rtl.patch``, and the gate lists
-against the routed A0 netlist are in ``eco/b0/gates.rst``: 2 gates for the
-minimum grant and 25 for the late-grant flag, flop included, against 30
-each. The A0 netlist keeps no register of ``now`` in the splitter, so the
-late test compares ``issue_deadline`` with the frame timer's ``now``.
+Revision B0 adds two changes in metal only, on A0's spare cells. The RTL
+change is ``eco/b0/rtl.patch`` and the bench change ``eco/b0/tb.patch``;
+``make b0-sources`` applies both to a copy in ``build/b0``, so the A0 RTL
+and bench stay as they are. The gate lists against the routed A0 netlist
+are in ``eco/b0/gates.rst``: 2 gates for the minimum grant and 25 for the
+late-grant flag, flip-flop included, against 30 each. The A0 netlist keeps
+no register of ``now`` in the splitter, so the late test compares
+``issue_deadline`` with the frame timer's ``now``.
 
 1. Minimum grant. A split whose grant would be under 16 words is not
    issued. The entry is put back whole and the map closes. This changes the
    splitter's test of ``avail`` in the capacity loop.
 2. Late-grant flag. ``STATUS`` bit 8 becomes a sticky flag, set when a
    popped entry's deadline is already past (``now`` - ``deadline``, as a
-   signed 12-bit number, is positive) and cleared by writing 1. The
-   splitter keeps the popped deadline and ``now`` in adjacent registers, so
-   the test is one 12-bit modular compare.
+   signed 12-bit number, is positive) and cleared by writing 1.
+
+The change is a script on A0's routed database (``make eco``, with
+``eco/b0/eco.tcl`` reading ``eco/b0/spares.txt``). It takes each listed
+spare cell's inputs off its tie net, joins them to the listed nets, moves
+the two listed pins, clears the wires of every net that changed, and routes
+those nets again. No instance is added, moved or resized, and the clock
+tree is not touched. B0 is proved in two steps: its synthesized netlist
+against the B0 RTL (``make b0-eqcheck``), and its layout netlist against
+that synthesized netlist (``make b0-equiv``), where the spare flip-flop
+that holds the flag is named as the synthesized register in the copy that
+is proved. ``make b0-xor`` compares every layer below M1 of the A0 and B0
+GDS. ``signoff/dba_sched_b0.toml`` signs B0 off against the same limits,
+with a ``[frozen]`` table on the A0 layout and goals of no added, removed,
+resized or moved cell.
 
 Size
 ----

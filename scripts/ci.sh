@@ -57,6 +57,17 @@ step reset-check-fails make xcheck-bad
 step spare-map make spare-map SPARE_STAGE=place
 step spare-check-fails make spare-map-bad SPARE_STAGE=place
 
+# Revision B0: the bench, the metal change on the routed A0 and its proofs
+step b0-bench make b0-sim
+step b0-synthesis-proof make b0-eqcheck
+step b0-layout make gds eco-gds
+step b0-layout-proof make b0-equiv
+step b0-spares make b0-spares
+step b0-spares-check-fails make b0-spares-bad
+step b0-rename-check-fails make b0-rename-bad
+step b0-xor make b0-xor
+step b0-xor-check-fails make b0-xor-bad
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
