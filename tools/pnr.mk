@@ -159,13 +159,15 @@ $(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds: $
 	tail -n 1 $(RESULTS_DIR)/$*/gds.log
 
 # Hand-off views: abstract, SDC, netlist, parasitics and GDS of the routed
-# block, and a timing model for each corner, written in a session of its own
-VIEWS_DIR = $(RESULTS_DIR)/views
+# block, and a timing model for each corner, written in a session of its own.
+# VIEW_STAGE = eco gives the views of the metal change.
+export VIEW_STAGE ?= route
+VIEWS_DIR = $(RESULTS_DIR)/$(if $(filter route,$(VIEW_STAGE)),views,views_$(VIEW_STAGE))
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .sdc .v .spef .gds $(foreach c,$(CORNERS),_$(c).lib))
 views: $(VIEW_FILES)
 	ls -l $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(call STAGE_DB,route) flow/views.tcl $(SDC_FILE)
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(call STAGE_DB,$(VIEW_STAGE)) flow/views.tcl $(SDC_FILE)
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER= $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
 	  || { tail -n 40 $(VIEWS_DIR)/views.log; exit 1; }
@@ -175,7 +177,7 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.sdc .v .spef): $(VIEWS_DIR)/$(DESIGN_NA
 
 # The timing models leave out the SDC's driving cell, which the chip's own
 # drivers replace
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(call STAGE_DB,route) flow/views.tcl $(SDC_FILE)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(call STAGE_DB,$(VIEW_STAGE)) flow/views.tcl $(SDC_FILE)
 	mkdir -p $(VIEWS_DIR)
 	grep -q "^set_driving_cell" $(SDC_FILE) || { echo "views: no set_driving_cell in $(SDC_FILE)"; exit 1; }
 	grep -v "^set_driving_cell" $(SDC_FILE) > $(VIEWS_DIR)/model_$*.sdc
@@ -183,6 +185,6 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(call STAGE_DB,route) flow/views.tcl $(SDC_F
 	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 40 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	grep "^views:" $(VIEWS_DIR)/views_$*.log
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(GDS_FILE)
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
