@@ -137,8 +137,8 @@ b0-xor:
 	mkdir -p $(XOR_DIR)
 	$(XOR_RUN) $(XOR_A) $(XOR_B) $(TOP) --report $(XOR_DIR)/xor.rpt
 
-# Planted copies of A0: a moved cell, an unmapped layer and a missing top cell
-# must fail, an M2 wire must pass with M2 reported, and so must A0 against itself
+# Planted copies of A0: a moved cell, an unmapped layer and a missing top
+# cell must fail
 b0-xor-bad:
 	mkdir -p $(XOR_BAD_DIR)
 	$(XOR_PLANT) $(XOR_A) tests/cases/xor_bad.txt $(XOR_BAD_DIR)/moved.gds
@@ -152,9 +152,42 @@ b0-xor-bad:
 	if $(XOR_RUN) $(XOR_A) $(XOR_A) missing_top --report $(XOR_BAD_DIR)/top.rpt; then \
 	  echo "b0-xor-bad: a missing top cell passed"; exit 1; fi
 	grep -q '^FAIL xor: top cell missing_top not found' $(XOR_BAD_DIR)/top.rpt
+	@echo "b0-xor-bad: a moved cell, an unmapped layer and a missing top cell fail"
+
+# A metal-only plant must pass with M2 reported, and so must A0 against itself
+.PHONY: b0-xor-metal
+b0-xor-metal:
+	mkdir -p $(XOR_BAD_DIR)
 	$(XOR_PLANT) $(XOR_A) tests/cases/xor_bad_metal.txt $(XOR_BAD_DIR)/metal.gds
 	$(XOR_RUN) $(XOR_A) $(XOR_BAD_DIR)/metal.gds $(TOP) --report $(XOR_BAD_DIR)/metal.rpt
 	grep -q '^PASS xor: .*M1 and above differ on 20/0 [^,]*(information)$$' $(XOR_BAD_DIR)/metal.rpt
 	$(XOR_RUN) $(XOR_A) $(XOR_A) $(TOP) --report $(XOR_BAD_DIR)/self.rpt
 	grep -q '^PASS xor: .*M1 and above identical$$' $(XOR_BAD_DIR)/self.rpt
-	@echo "b0-xor-bad: moved cell and unmapped layer fail, M2 wire and A0 against itself pass"
+	@echo "b0-xor-metal: an M2 wire and A0 against itself pass"
+
+# Hand-over of both revisions: each one's database, GDS and views, with the
+# spare map, the proofs and the layer XOR, gathered in build/handover
+HANDOVER_DIR := build/handover
+HANDOVER_VIEWS = .gds .lef .v .spef .sdc _slow.lib _fast.lib
+.PHONY: handover
+
+handover:
+	$(MAKE) views
+	$(MAKE) views VIEW_STAGE=eco
+	$(MAKE) spare-map SPARE_STAGE=route
+	$(MAKE) eqcheck
+	$(MAKE) equiv-place EQUIV_STAGE=route
+	$(MAKE) b0-eqcheck b0-equiv b0-xor
+	rm -rf $(HANDOVER_DIR)
+	mkdir -p $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0
+	cp $(RESULTS_DIR)/route/$(TOP).odb $(RESULTS_DIR)/route/$(TOP).def $(HANDOVER_DIR)/a0/
+	cp $(addprefix $(RESULTS_DIR)/views/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/a0/
+	cp build/checks/spare/spare_map_route.rpt $(HANDOVER_DIR)/a0/spare_map.rpt
+	cp $(RESULTS_DIR)/synth/eq/report.json $(HANDOVER_DIR)/a0/proof_synthesis_rtl.json
+	cp $(RESULTS_DIR)/route/equiv/eq/report.json $(HANDOVER_DIR)/a0/proof_layout_synthesis.json
+	cp $(RESULTS_DIR)/eco/$(TOP).odb $(RESULTS_DIR)/eco/$(TOP).def $(HANDOVER_DIR)/b0/
+	cp $(addprefix $(RESULTS_DIR)/views_eco/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/b0/
+	cp $(B0_DIR)/synth/eq/report.json $(HANDOVER_DIR)/b0/proof_synthesis_rtl.json
+	cp $(B0_DIR)/equiv/eq/report.json $(HANDOVER_DIR)/b0/proof_layout_synthesis.json
+	cp $(B0_DIR)/xor/xor.rpt $(HANDOVER_DIR)/b0/xor_a0_b0.rpt
+	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0

@@ -36,6 +36,13 @@ Views
        corner alone, from the constraints without the input driving cell,
        so that the chip's own drivers are not counted twice
 
+``make views VIEW_STAGE=eco`` writes revision B0's views the same way into
+``build/dba_sched/views_eco/``. B0 changes metal only, so its LEF equals
+A0's, and its ports, pins, placement and clock tree are those of A0 (run
+007). ``make handover`` gathers both revisions' databases, GDS and views
+with the spare map, the equivalence proofs and the layer XOR report in
+``build/handover/``.
+
 The macros have typical views only, so every figure that rests on them
 (read paths, power, IR drop) is an estimate. The timing models have not
 been read back into a chip-level run here, and no flat timing with the

@@ -65,3 +65,19 @@ commit it ran on.
      - 0
      - 0
      - 5,102.6
+   * - `007 <007-b0-eco.rst>`_
+     - B0 sign-off (PASS), recorded
+     - +112.4
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 5,102.6
+   * - `008 <008-b0-signoff.rst>`_
+     - B0 sign-off (PASS) and own checks
+     - +112.4
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 5,102.6

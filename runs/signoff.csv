@@ -13,3 +13,17 @@ dba_sched,setup_slack_ns,0.111918
 dba_sched,synth_cells,21704
 dba_sched,timed_endpoints,35538
 dba_sched,wire_length_um,219753
+dba_sched-b0,bench_map_cycles,533
+dba_sched-b0,cell_area_um2,5102.61
+dba_sched-b0,core_area_um2,24153.9
+dba_sched-b0,die_area_um2,25552
+dba_sched-b0,excepted_endpoints,372
+dba_sched-b0,exceptions,12
+dba_sched-b0,hold_slack_ns,0.005616
+dba_sched-b0,max_delays_ns,11.176
+dba_sched-b0,period_ns,1.176
+dba_sched-b0,power_mw,67.857
+dba_sched-b0,setup_slack_ns,0.112437
+dba_sched-b0,synth_cells,21845
+dba_sched-b0,timed_endpoints,35540
+dba_sched-b0,wire_length_um,220803

@@ -494,6 +494,6 @@ and the worst ``stop`` path from 619.7 ps to 261.0 ps. The flag's input has
 275.4 ps of setup slack and 126.7 ps of hold slack, and ``ack_rdata[8]``
 448.7 ps of setup slack. The worst slack of the block does not change.
 
-The change has not been routed, extracted or timed with its own parasitics,
-its netlist has not been proved equivalent to the changed RTL, and its GDS
-has not been compared with A0's below M1.
+The change is applied and routed by ``make eco`` and judged by its own
+sign-off and the checks named in the plan (section "Revision B0"). Run 007
+records the routed, extracted and proved result.
