@@ -55,8 +55,9 @@ covers it.
      - Medium
      - The grant is the least of request, credit and capacity less
        overhead. Under one word, the entry goes back whole and the map
-       closes.
-     - Run ``test=capacity``.
+       closes. Revision B0 raises the threshold for a split to 16 words.
+     - Run ``test=capacity``. For B0, run ``test=late`` of the B0 bench
+       (``avail`` of 1 to 16 words, runs 007 and 008).
    * - R6
      - M5 straps over the macros broke the rule that M1 to M7 carry signals
        only.

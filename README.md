@@ -36,10 +36,10 @@ sign-off run on the same build once run 005's figures were recorded. Runs
 | Spare cells | >= 2% of instances, every cell within 15 um | 3.78% (1,100 of 29,070), 13.24 um | 005 |
 | Clock skew, register leaves | <= 30 ps (plan) | 23.5 ps at SS | 005 |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% | 99.8% and 99.3%; 30 of 30 and 20 of 20 | 006 |
-| B0 sign-off (`signoff run`, `dba_sched-b0`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 007, 008 |
+| B0 sign-off (`signoff run`, `dba_sched-b0`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 008 |
 | B0 changes | <= 30 gates each, metal only | 2 and 25 gates on spare cells; 0 cells added, removed, resized or moved | 007 |
 | B0 equivalence | B0 layout = B0 RTL | proved: B0 synthesis = B0 RTL, B0 layout = B0 synthesis | 007 |
-| B0 layer XOR below M1 | no difference | none (M2 to M7 and V1 to V6 differ) | 007 |
+| B0 layer XOR below M1 | no difference | none (M2 to M7 and V1 to V6 differ) | 008 |
 
 Power and IR drop rest on the fakeram views, which have typical timing
 only, so those figures and every path through a macro are estimates. The
