@@ -68,9 +68,9 @@ $(B0_TB_STAMP): $(wildcard tb/*.sv) eco/b0/tb.patch
 	patch -s -p1 -d $(B0_DIR) < eco/b0/tb.patch
 	touch $@
 
-# Every bench run on the B0 sources, in the two-state simulator
+# Every bench run on the B0 sources, in both simulators
 b0-sim: $(B0_RTL_STAMP) $(B0_TB_STAMP)
-	$(MAKE) sim-verilator SIM_DIR=$(B0_DIR)/sim SIM_SOURCES="$(B0_SIM_SOURCES)" SIM_RUNS="$(B0_SIM_RUNS)"
+	$(MAKE) sim SIM_DIR=$(B0_DIR)/sim SIM_SOURCES="$(B0_SIM_SOURCES)" SIM_RUNS="$(B0_SIM_RUNS)"
 
 # Synthesis of the B0 RTL and its proof against that RTL
 B0_SYNTH_ARGS = SYNTH_DIR=$(B0_DIR)/synth SYNTH_SOURCES="$(addprefix $(B0_DIR)/,$(B0_RTL))"
