@@ -81,3 +81,11 @@ commit it ran on.
      - 0
      - 0
      - 5,102.6
+   * - `009 <009-drc-draws.rst>`_
+     - drc on five more draws of windows (PASS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not read
