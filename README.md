@@ -44,8 +44,9 @@ sign-off run on the same build once run 005's figures were recorded. Runs
 Power and IR drop rest on the fakeram views, which have typical timing
 only, so those figures and every path through a macro are estimates. The
 drc check ran the kit's deck on 55 of the die's 273 windows, as drawn by
-its seed; five more draws on A0 found nothing either (run 009). ASAP7 has no LVS deck, so lvs traced metal and vias to the
-cells' pins only. Integration figures (views, clocks, power feed points,
+its seed, and five more draws on A0 found no judged marker either (run
+009). ASAP7 has no LVS deck, so lvs traced metal and vias to the cells'
+pins only. Integration figures (views, clocks, power feed points,
 scan chains) are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
