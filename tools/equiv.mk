@@ -1,5 +1,5 @@
 # Equivalence of a layout netlist with the synthesized netlist
-# Together with the synthesis proof (make eqcheck) this proves the layout
+# Together with the synthesis proof (make equiv-synth) this proves the layout
 # netlist equal to the RTL. Netlist against netlist takes seconds, where the
 # layout netlist against the RTL, without synthesis hints, took over 5 minutes.
 

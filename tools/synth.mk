@@ -13,7 +13,7 @@ SYNTH_LIBERTY = \
   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeram7_256x32 fakeram_32x46,$(ASAP7_NLDM)/$(macro).lib)
 
-.PHONY: synth eqcheck synth-settings
+.PHONY: synth equiv-synth synth-settings
 
 synth: $(SYNTH_NETLIST)
 
@@ -35,7 +35,7 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) constraints/dba_sched.sdc tools/synth.tcl $(S
 # runs in the real synthesis folder with its inputs in eq/. The netlist and
 # its stages are copied there together, so that a later synthesis can't mix
 # them.
-eqcheck: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
+equiv-synth: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 	@mkdir -p $(SYNTH_DIR)/eq
 	@echo "eqcheck: writing the reference for $$(cat $(SYNTH_DIR)/settings)"
 	@gatesyn ref --top dba_sched $(addprefix --lib ,$(SYNTH_LIBERTY)) -G $$(cat $(SYNTH_DIR)/settings) \
