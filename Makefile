@@ -50,7 +50,7 @@ B0_SIM_SOURCES = $(sort $(wildcard models/*.sv)) $(addprefix $(B0_DIR)/,$(B0_RTL
   $(B0_DIR)/tb/dba_sched_model_pkg.sv $(B0_DIR)/tb/dba_sched_tb.sv
 B0_SIM_RUNS = $(SIM_RUNS) late
 
-.PHONY: b0-sources b0-sim b0-synth b0-eqcheck b0-equiv
+.PHONY: b0-sources b0-sim b0-synth b0-equiv-synth b0-equiv
 
 b0-sources: $(B0_RTL_STAMP) $(B0_TB_STAMP)
 
@@ -77,8 +77,8 @@ B0_SYNTH_ARGS = SYNTH_DIR=$(B0_DIR)/synth SYNTH_SOURCES="$(addprefix $(B0_DIR)/,
 b0-synth: $(B0_RTL_STAMP)
 	$(MAKE) synth $(B0_SYNTH_ARGS)
 
-b0-eqcheck: b0-synth
-	$(MAKE) eqcheck $(B0_SYNTH_ARGS)
+b0-equiv-synth: b0-synth
+	$(MAKE) equiv-synth $(B0_SYNTH_ARGS)
 
 # The B0 layout netlist against the B0 synthesized netlist
 b0-equiv: b0-synth eco
@@ -112,7 +112,7 @@ b0-rename-bad: $(RESULTS_DIR)/eco/$(TOP).v
 	echo "b0-rename-bad: failed on tests/cases/register_map_bad.txt as expected"
 
 # The project's own B0 checks: proofs, spare cells and the layer XOR
-b0-checks: b0-sim b0-eqcheck b0-equiv b0-spares b0-xor
+b0-checks: b0-sim b0-equiv-synth b0-equiv b0-spares b0-xor
 
 # Whole B0 sign-off: the metal change and its GDS, the B0 sources and
 # synthesis, the sign-off command on its own configuration, then own checks
@@ -175,9 +175,9 @@ handover:
 	$(MAKE) views
 	$(MAKE) views VIEW_STAGE=eco
 	$(MAKE) spare-map SPARE_STAGE=route
-	$(MAKE) eqcheck
+	$(MAKE) equiv-synth
 	$(MAKE) equiv-place EQUIV_STAGE=route
-	$(MAKE) b0-eqcheck b0-equiv b0-xor
+	$(MAKE) b0-equiv-synth b0-equiv b0-xor
 	rm -rf $(HANDOVER_DIR)
 	mkdir -p $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0
 	cp $(RESULTS_DIR)/route/$(TOP).odb $(RESULTS_DIR)/route/$(TOP).def $(HANDOVER_DIR)/a0/

@@ -327,7 +327,7 @@ spare cell's inputs off its tie net, joins them to the listed nets, moves
 the two listed pins, clears the wires of every net that changed, and routes
 those nets again. No instance is added, moved or resized, and the clock
 tree is not touched. B0 is proved in two steps: its synthesized netlist
-against the B0 RTL (``make b0-eqcheck``), and its layout netlist against
+against the B0 RTL (``make b0-equiv-synth``), and its layout netlist against
 that synthesized netlist (``make b0-equiv``), where the spare flip-flop
 that holds the flag is named as the synthesized register in the copy that
 is proved. ``make b0-xor`` compares every layer below M1 of the A0 and B0

@@ -39,7 +39,7 @@ mkdir -p build/ci
 step bench verdict build/ci/bench.log \
   signoff run signoff/dba_sched.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 step synthesis make synth
-step equivalence-synthesis make eqcheck
+step equivalence-synthesis make equiv-synth
 step placement make place
 step equivalence-placement make equiv-place
 step early verdict build/ci/early.log \
@@ -59,7 +59,7 @@ step spare-check-fails make spare-map-bad SPARE_STAGE=place
 
 # Revision B0: the bench, the metal change on the routed A0 and its proofs
 step b0-bench make b0-sim
-step b0-synthesis-proof make b0-eqcheck
+step b0-synthesis-proof make b0-equiv-synth
 step b0-layout make gds eco-gds
 step b0-layout-proof make b0-equiv
 step b0-spares make b0-spares
