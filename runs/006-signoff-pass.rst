@@ -41,3 +41,7 @@ The setup path that binds at SS starts at the ``map_ready`` port, under its
 whose minimum input delay is 0 ps, so the chip's APB timing sets the real
 margin there; the one at SS is a scan path inside heap level 6. The same
 items bind in both modes.
+
+The same run was repeated on commit 4a9cb33, after the settings that A0
+and B0 share had moved to ``signoff/dba_sched.common.toml``, on the same
+build: SIGNOFF PASS, 29 checks passed, record within its bounds.
