@@ -26,12 +26,32 @@ early: $(RESULTS_DIR)/place/$(TOP).def
 
 # Whole sign-off: every stage to GDS, the sign-off command, then the
 # project's own checks on the routed layout
-signoff: gds
+signoff: gds feed-built
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+
+# Feed points for IR drop: bumps on a 50 um checkerboard of both nets, VSS
+# at the die's origin, each joined to the M9 straps under its pad. The
+# committed list is made again from the floorplan on every build, and
+# sign-off compares the two.
+FEED_PATTERN ?= checkerboard
+FEED_PITCH ?= 50
+FEED_POINTS := signoff/$(TOP).feed.toml
+FEED_BUILT := $(RESULTS_DIR)/feed/$(TOP).feed.toml
+.PHONY: feed-points feed-built
+
+feed-built: $(FEED_BUILT)
+
+$(FEED_BUILT): scripts/feed_points.py $(RESULTS_DIR)/floorplan/$(TOP).def
+	mkdir -p $(dir $@)
+	python3 scripts/feed_points.py $(RESULTS_DIR)/floorplan/$(TOP).def $@ --pattern $(FEED_PATTERN) --pitch $(FEED_PITCH)
+
+# Write the committed list from the floorplan
+feed-points: $(FEED_BUILT)
+	cp $(FEED_BUILT) $(FEED_POINTS)
 
 own-checks:
 	$(MAKE) scan-shift SCAN_STAGE=route
@@ -116,7 +136,7 @@ b0-checks: b0-sim b0-equiv-synth b0-equiv b0-spares b0-xor
 
 # Whole B0 sign-off: the metal change and its GDS, the B0 sources and
 # synthesis, the sign-off command on its own configuration, then own checks
-b0-signoff: eco-gds $(B0_RTL_STAMP) $(B0_TB_STAMP) b0-synth
+b0-signoff: eco-gds feed-built $(B0_RTL_STAMP) $(B0_TB_STAMP) b0-synth
 	$(MAKE) b0-signoff-run
 	$(MAKE) b0-checks
 

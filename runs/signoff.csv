@@ -8,7 +8,7 @@ dba_sched,exceptions,12
 dba_sched,hold_slack_ns,0.005616
 dba_sched,max_delays_ns,11.176
 dba_sched,period_ns,1.176
-dba_sched,power_mw,67.8563
+dba_sched,power_mw,41.8563
 dba_sched,setup_slack_ns,0.111918
 dba_sched,synth_cells,21704
 dba_sched,timed_endpoints,35538
@@ -22,7 +22,7 @@ dba_sched-b0,exceptions,12
 dba_sched-b0,hold_slack_ns,0.005616
 dba_sched-b0,max_delays_ns,11.176
 dba_sched-b0,period_ns,1.176
-dba_sched-b0,power_mw,67.857
+dba_sched-b0,power_mw,41.857
 dba_sched-b0,setup_slack_ns,0.112437
 dba_sched-b0,synth_cells,21845
 dba_sched-b0,timed_endpoints,35540
