@@ -111,8 +111,8 @@ Timing margins
 
 Setup slack at SS is +112 ps on ``clk``. Hold slack is +5.6 ps at FF and
 +22.7 ps at SS, on top of the 8 ps hold uncertainty. Hold repair aimed at
-6 ps of margin, since hold at a block's registers has read a few ps worse
-when timed flat in a chip than when timed alone. Inputs and outputs meet
+6 ps of margin, a margin chosen for integration rather than a measured loss,
+since the block has not been timed in a chip. Inputs and outputs meet
 the interface's budgets: reports 470 ps and frame sync 590 ps in, the
 allocation link 530 ps out, APB 4.0 ns in and 4.5 ns out.
 

@@ -536,6 +536,8 @@ cells, and LVT elsewhere.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 Hold repair aims at 6 ps of slack beyond the 8 ps hold uncertainty, at
-both corners, since hold at a block's registers has read a few ps worse
-when timed flat in a chip than when timed alone. The integration notes give
-the slack that results and the views that the chip times the block with.
+both corners. The 6 ps is a margin chosen for integration, not a measured
+loss, because no chip-level timing of the block has been run. In run 005 it
+cost 2,326 more hold cells (4,305 in all, most on the scan shift paths) and
+about 135 um\ :sup:`2` of cell area. The integration notes give the slack that
+results and the views that the chip times the block with.

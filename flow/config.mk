@@ -104,9 +104,9 @@ export CTS_MACRO_ADVANCE = 60
 export CTS_MACRO_TOLERANCE = 20
 # Hold slack, in ps, that repair aims for after the tree and on the global
 # routes, on top of the SDC's 8 ps hold uncertainty. At 0 the fast corner
-# ended at +1.0 ps (run 004); timed flat in the chip, hold at the block's
-# own registers can read a few ps worse than the block alone, so 6 ps are
-# kept for integration (run 005: +5.8 ps at FF for 2,300 more cells).
+# ended at +1.0 ps (run 004). 6 ps is a margin chosen for integration, not
+# a measured loss (run 005: +5.8 ps at FF for 2,326 more hold cells, 4,305
+# in all, most on the scan shift paths).
 # Hold repair alone may use the delay cells.
 export HOLD_SLACK_MARGIN = 6
 export HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L

@@ -50,6 +50,6 @@ cells freed for hold repair alone.
 
 Router violations 0, and drc with no judged marker. Stock DRC markers, which
 sign-off does not judge, rose from 28,560 to 59,891, almost all via-stack
-rules. Hold at FF is +0.96 ps, thin against the 4 to 6 ps that flat timing at
-a top has been seen to lose. Open: a whole run on this layout, and the bump
+rules. Hold at FF is +0.96 ps, which leaves no margin for integration.
+Open: a whole run on this layout, and the bump
 pattern, which the chip must confirm.

@@ -11,9 +11,9 @@ layout. ``signoff run --record`` followed on the same build and wrote
 Why the margin
 --------------
 
-Run 004 ended with +0.96 ps of hold at FF. Timed flat in a chip, hold at a
-block's registers has read a few ps worse than the block timed alone, so
-the block now keeps 6 ps beyond the 8 ps hold uncertainty. At the route
+Run 004 ended with +0.96 ps of hold at FF. The block now keeps 6 ps beyond
+the 8 ps hold uncertainty, a margin chosen for integration. No chip-level
+timing of the block has been run, so the margin rests on no measured loss. At the route
 stage's global-route timing, margins of 0, 6 and 10 ps gave:
 
 .. list-table::
