@@ -24,9 +24,24 @@ bench:
 early: $(RESULTS_DIR)/place/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/place/$(TOP).def --out build/signoff/early
 
-# Whole sign-off: every stage to GDS, the sign-off command, then the
-# project's own checks on the routed layout
-signoff: gds feed-built
+# Whole sign-off of both revisions: A0's stages to GDS, the sign-off
+# command and own checks, then B0's metal change, sign-off and own checks.
+# Ends with a verdict line for each level and fails unless both pass.
+signoff:
+	bash scripts/signoff_levels.sh
+
+# Release bars on the levels that make signoff built
+.PHONY: release
+release:
+	status=0; \
+	signoff run signoff/dba_sched.toml --release --out build/signoff/release-dba_sched || status=1; \
+	signoff run signoff/dba_sched_b0.toml --release --out build/signoff/release-dba_sched-b0 || status=1; \
+	exit $$status
+
+# A0 alone: every stage to GDS, the sign-off command, then the project's
+# own checks on the routed layout
+.PHONY: a0-signoff
+a0-signoff: gds feed-built
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
 
@@ -133,6 +148,8 @@ b0-rename-bad: $(RESULTS_DIR)/eco/$(TOP).v
 
 # The project's own B0 checks: proofs, spare cells and the layer XOR
 b0-checks: b0-sim b0-equiv-synth b0-equiv b0-spares b0-xor
+	$(MAKE) scan-shift SCAN_STAGE=eco
+	$(MAKE) xcheck XCHECK_NETLIST=$(RESULTS_DIR)/eco/$(TOP).v
 
 # Whole B0 sign-off: the metal change and its GDS, the B0 sources and
 # synthesis, the sign-off command on its own configuration, then own checks

@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+# Sign-off of revisions A0 and B0
+
+set -u
+cd "$(dirname "$0")/.."
+
+make_command=${MAKE:-make}
+summary=build/signoff/levels.txt
+mkdir -p build/signoff
+
+own_passed=0
+own_failed=0
+failures=()
+verdicts=()
+all_passed=1
+
+# Run one own check and count it
+own() {
+  local name=$1
+  shift
+  echo "=== signoff: own check $name"
+  if "$@"; then
+    own_passed=$((own_passed + 1))
+    echo "=== signoff: own check $name passed"
+  else
+    own_failed=$((own_failed + 1))
+    failures+=("$name")
+    all_passed=0
+    echo "=== signoff: own check $name FAILED"
+  fi
+}
+
+# Run the sign-off command on one level and keep its last line
+# (1) name, (2) configuration
+judge() {
+  local name=$1
+  local config=$2
+  local log=build/signoff/$name.log
+  echo "=== signoff: $name"
+  signoff run "$config" --out "build/signoff/$name" > "$log" 2>&1
+  local status=$?
+  tail -n 40 "$log"
+  local line
+  line=$(grep -E "^SIGNOFF " "$log" | tail -n 1)
+  [ -n "$line" ] || line="SIGNOFF ERROR $name: no verdict line (exit $status)"
+  verdicts+=("$line")
+  case "$line" in
+    "SIGNOFF PASS "*) [ $status -eq 0 ] || all_passed=0 ;;
+    *) all_passed=0 ;;
+  esac
+}
+
+# Record a level that could not be judged
+not_judged() {
+  verdicts+=("SIGNOFF NOT RUN $1: $2")
+  all_passed=0
+}
+
+# Revision A0: synthesis, layout to GDS, sign-off, own checks
+if $make_command gds feed-built; then
+  judge dba_sched signoff/dba_sched.toml
+  own scan-shift $make_command scan-shift SCAN_STAGE=route
+  own reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/route/dba_sched.v
+  own spare-map $make_command spare-map SPARE_STAGE=route
+  own slvt $make_command check-slvt SLVT_DEF=build/dba_sched/route/dba_sched.def
+  own keepout $make_command check-keepout KEEPOUT_DEF=build/dba_sched/route/dba_sched.def
+  own clock-report $make_command clock-report CLOCK_STAGE=route
+else
+  not_judged dba_sched "the A0 layout did not build"
+fi
+
+# Revision B0: the metal change on A0's routed database, sign-off, own checks
+if $make_command eco-gds b0-sources b0-synth; then
+  judge dba_sched-b0 signoff/dba_sched_b0.toml
+  own b0-bench $make_command b0-sim
+  own b0-synthesis-proof $make_command b0-equiv-synth
+  own b0-layout-proof $make_command b0-equiv
+  own b0-spares $make_command b0-spares
+  own b0-xor $make_command b0-xor
+  own b0-scan-shift $make_command scan-shift SCAN_STAGE=eco
+  own b0-reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/eco/dba_sched.v
+else
+  not_judged dba_sched-b0 "the B0 metal change did not build"
+fi
+
+# Print one line for each level and the own checks
+{
+  for line in "${verdicts[@]}"; do
+    echo "$line"
+  done
+  for name in "${failures[@]}"; do
+    echo "own check failed: $name"
+  done
+  echo "own checks: $own_passed passed, $own_failed failed"
+} | tee "$summary"
+[ "$all_passed" -eq 1 ]
