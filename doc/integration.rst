@@ -71,14 +71,37 @@ The block's supply pins are its M9 straps: 0.48 um wide at a 1.2 um pitch
 for each net, VDD and VSS, over the whole die. M8 runs under them, in the
 direction of the cell rows. The chip joins the block on M9 only.
 
-The static drop was judged with the chip's bumps as the only sources: each
-net's bumps 50 um apart (VDD at 25 + 50i, 25 + 50j um, VSS at 50i, 50j um
-from the die's lower left), each a 16 um pad over the M9 straps under it.
-On that pattern run 005 gave 2.28% on VDD and 1.51% on VSS against the 3%
-limit, at 67.9 mW on the workload run at the typical corner, 62.3 mW of it
-in the macros. With both nets on one 50 um checkerboard, VSS reached 4.7%.
-The chip's bump plan must confirm the denser pattern, or give the pattern
-it has, before the drop can be taken as final.
+The static drop is judged with the chip's bumps as the only sources, each a
+16 um pad over the M9 straps of its net under it. Sign-off assumes one
+50 um checkerboard of both nets, VSS at the die's lower left and at every
+point 50 um away along x or y from another VSS bump, VDD at the points in
+between. ``scripts/feed_points.py`` writes the feed points from that
+pattern and the straps (``make feed-points``). On the workload run at the
+typical corner the block draws 41.9 mW, 36.3 mW of it in the macros, and
+the drop is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - VDD
+     - VSS
+   * - 50 um checkerboard, VSS at the origin (signed off)
+     - 1.55%
+     - 2.66%
+   * - 50 um checkerboard, VDD at the origin
+     - 2.47%
+     - 1.47%
+   * - Each net on its own 50 um grid, VDD offset by 25 um in x and y
+     - 1.62%
+     - 1.00%
+
+Both rails stay within the 3% limit on each pattern (run 010). The
+worst point is the pair of level-7 heap macros on the south edge near x =
+138 um, between bumps. The chip's bump plan must confirm one of these
+patterns, or give its own, before the drop can be taken as final. A
+block's drop adds to the chip's own, so the chip's budget for the grid
+above M9 must allow for it.
 
 Clocks
 ------

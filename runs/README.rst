@@ -89,3 +89,11 @@ commit it ran on.
      - not run
      - 0
      - not read
+   * - `010 <010-ir-feed-patterns.rst>`_
+     - Power and IR drop on three bump patterns (PASS), recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
