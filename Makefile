@@ -146,6 +146,31 @@ b0-rename-bad: $(RESULTS_DIR)/eco/$(TOP).v
 	grep -q "is declared 0 times" $(B0_DIR)/rename_bad.log
 	echo "b0-rename-bad: failed on tests/cases/register_map_bad.txt as expected"
 
+# The late run's directed checks must fail on faulty copies of the B0 RTL:
+# a clear that wins over a late pop in its cycle (a pop lost), and a flag that
+# counts only the map's own pops (none set by entries popped after the close)
+B0_LATE_BAD_CASES := clear_wins in_map_only
+B0_LATE_BAD_EXPECT_clear_wins := a late pop lost
+B0_LATE_BAD_EXPECT_in_map_only := LATE not set by late entries popped after the close
+.PHONY: b0-late-bad $(addprefix b0-late-bad-,$(B0_LATE_BAD_CASES))
+
+b0-late-bad: $(addprefix b0-late-bad-,$(B0_LATE_BAD_CASES))
+
+$(addprefix b0-late-bad-,$(B0_LATE_BAD_CASES)): b0-late-bad-%: $(B0_RTL_STAMP) $(B0_TB_STAMP)
+	@rm -rf $(B0_DIR)/late_bad/$*
+	@mkdir -p $(B0_DIR)/late_bad/$*
+	@cp -r $(B0_DIR)/rtl $(B0_DIR)/late_bad/$*/
+	@for f in $(B0_DIR)/late_bad/$*/rtl/*.sv; do sed -i -f tests/cases/b0_late_$*.sed $$f; done
+	@if diff -r -q $(B0_DIR)/rtl $(B0_DIR)/late_bad/$*/rtl > /dev/null; then \
+	  echo "b0-late-bad-$*: tests/cases/b0_late_$*.sed changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory sim-verilator-late SIM_DIR=$(B0_DIR)/late_bad/$*/sim SIM_RUNS=late \
+	    SIM_SOURCES="$(subst $(B0_DIR)/rtl/,$(B0_DIR)/late_bad/$*/rtl/,$(B0_SIM_SOURCES))"; then \
+	  echo "b0-late-bad-$*: the late run passed on the faulty RTL"; exit 1; fi
+	@grep -q "^BENCH FAIL.*$(B0_LATE_BAD_EXPECT_$*)" $(B0_DIR)/late_bad/$*/sim/verilator/late.log \
+	  || { grep "^BENCH" $(B0_DIR)/late_bad/$*/sim/verilator/late.log; \
+	       echo "b0-late-bad-$*: the late run failed, but not on '$(B0_LATE_BAD_EXPECT_$*)'"; exit 1; }
+	@echo "b0-late-bad-$*: the late run failed on '$(B0_LATE_BAD_EXPECT_$*)' as expected"
+
 # The project's own B0 checks: proofs, spare cells and the layer XOR
 b0-checks: b0-sim b0-equiv-synth b0-equiv b0-spares b0-xor
 	$(MAKE) scan-shift SCAN_STAGE=eco

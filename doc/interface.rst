@@ -476,6 +476,9 @@ follows.
        during a frame
      - The new value acts from the cycle after the core takes it. A map
        under construction uses the values it read at its cutoff.
+   * - Revision B0: a write of 1 to ``STATUS.LATE`` that takes effect in
+       the cycle of a late pop
+     - The flag stays set, so the pop is not lost (see `Late-grant flag`_).
 
 Resets
 ------

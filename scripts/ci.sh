@@ -59,6 +59,7 @@ step spare-check-fails make spare-map-bad SPARE_STAGE=place
 
 # Revision B0: the bench, the metal change on the routed A0 and its proofs
 step b0-bench make b0-sim
+step b0-late-check-fails make -j2 b0-late-bad
 step b0-synthesis-proof make b0-equiv-synth
 step b0-layout make gds eco-gds
 step b0-layout-proof make b0-equiv
@@ -66,6 +67,9 @@ step b0-spares make b0-spares
 step b0-spares-check-fails make b0-spares-bad
 step b0-rename-check-fails make b0-rename-bad
 step b0-xor make b0-xor
+step b0-scan-shift make scan-shift SCAN_STAGE=eco
+step b0-reset-xcheck make xcheck XCHECK_NETLIST=build/dba_sched/eco/dba_sched.v
+step feed-points make feed-built
 step b0-xor-check-fails make b0-xor-bad
 
 echo

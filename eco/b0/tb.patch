@@ -61,14 +61,16 @@
        left = capacity;
        cursor = start_time;
        previous_onu = -1;
-@@ -300,6 +319,16 @@
+@@ -300,6 +319,18 @@
          entry = heap.pop_front();
          i = entry[9:0];
  
 +        // Flag a late pop, whatever then happens to the entry. The design may
 +        // pop entries after the close and put them back. They come later in
 +        // heap order, so while every live deadline lies within 1,023 ticks of
-+        // now, none of them is late unless the last pop here was.
++        // now, none of them is late unless the last pop here was. The late
++        // run's check of entries popped after the close moves now by TIME
++        // so that this does not hold, and judges LATE itself.
 +        map_late_last = entry_late(entry);
 +        if (map_late_last) begin
 +          map_late_any = 1'b1;
@@ -78,7 +80,7 @@
          // Drop a disabled T-CONT
          need_enable(i, "pop");
          if (!tcont_enabled(i)) begin
-@@ -314,7 +343,7 @@
+@@ -314,7 +345,7 @@
          ovh = burst ? int'(overhead(onu)) : 0;
          avail = left - ovh;
          request = (backlog[i] == 0) ? 1 : ((backlog[i] < 14'(credit[i])) ? int'(backlog[i]) : int'(credit[i]));
@@ -87,7 +89,7 @@
            heap_insert(entry);
            break;
          end
-@@ -346,6 +375,7 @@
+@@ -346,6 +377,7 @@
          end
        end
  
@@ -95,7 +97,7 @@
        if (count == 0) beats.push_back(64'h1);
        maps.push_back(beats);
        buffers_held++;
-@@ -446,7 +476,7 @@
+@@ -446,7 +478,7 @@
            poll_enable = value[1];
            poll_shift = value[11:8];
          end
@@ -104,7 +106,7 @@
          16'h000C: cutoff = 17'(merge(32'(cutoff), data, strb));
          16'h0010: capacity = 16'(merge(32'(capacity), data, strb));
          16'h0014: start_time = 16'(merge(32'(start_time), data, strb));
-@@ -494,7 +524,7 @@
+@@ -494,7 +526,7 @@
        case (a)
          16'h0000: data = ID_VALUE;
          16'h0004: data = ctrl_value();
@@ -268,7 +270,7 @@
      if (err !== expected_err) fail($sformatf("APB read of %h: pslverr %b, expected %b", address, err, expected_err));
      if (known && rdata !== expected) fail($sformatf("APB read of %h: got %h, expected %h", address, rdata, expected));
    endtask
-@@ -1499,6 +1589,254 @@
+@@ -1499,6 +1589,417 @@
      if (model.status_allocations == 0) fail("no poll was made");
    endtask
  
@@ -352,6 +354,150 @@
 +    $display("%0d: avail %0d, request %0d at allocation %0d, capacity %0d: %0d allocations",
 +             cycle, avail, next_request, k, capacity, count);
 +    wait_maps();
++  endtask
++
++  // A clear of LATE that meets a late pop. Frames of MEET_LENGTH clk cycles,
++  // a whole number of common periods of clk and pclk (1,250 and 147 cycles),
++  // keep the clocks' phases, so that an APB access started at a fixed cycle of
++  // the frame reaches the core in a fixed cycle D. The heap holds one late
++  // entry, popped once a map in a cycle P after the cutoff, and CUTOFF =
++  // MEET_ACCESS + j moves P with the step j. A read of STATUS at D sees LATE
++  // set where P < D. A clear at D leaves it set where P > D, and where P = D
++  // if the set wins, as the interface document asks. A read and a clear of
++  // one step are then complementary; a clear that won would leave both 0
++  // where P = D, and the pop would be lost.
++  //
++  // The heap takes operations in slots two cycles apart, so P moves in steps
++  // of two cycles and meets D only where both have the slots' parity. Three
++  // series start the access on three consecutive pclk edges. Their D are 8
++  // or 9 cycles apart (pclk is 8.503 clk cycles), never 8 twice in a row, so
++  // at least one series has D of each parity and meets P = D.
++  localparam int MEET_LENGTH = 3750;
++  localparam int MEET_ACCESS = 2432;
++  localparam int MEET_SERIES = 3;
++  longint meet_phase = -1;
++  int meet_frames = 0;
++
++  task automatic meet_frame(int series, int j, bit clear, output bit flag);
++    bit [31:0] rdata;
++    bit err;
++    bit done;
++    longint phase;
++    real now_ns;
++    int pops_before;
++    reg_write(ADDR_CUTOFF, MEET_ACCESS + j);
++    start_frame(MEET_LENGTH);
++    pops_before = model.late_pops;
++    wait_until(frame_cycle + MEET_ACCESS);
++
++    // Both clocks must stand as in every other frame of the check
++    now_ns = $realtime;
++    phase = longint'((now_ns - pclk_period_ns * $floor(now_ns / pclk_period_ns)) * 1000.0);
++    if (meet_phase < 0) meet_phase = phase;
++    if (phase != meet_phase) fail($sformatf("bench: pclk phase %0d ps in a meet frame, expected %0d", phase, meet_phase));
++    repeat (series) @(negedge pclk);
++    apb_access(clear, ADDR_STATUS, 32'h0000_0100, clear ? 4'h2 : 4'h0, rdata, err, done);
++    if (!done || err) fail("bench: STATUS access in a meet frame failed");
++    wait_maps();
++    if (model.late_pops != pops_before + 1) fail($sformatf("bench: %0d late pops in a meet frame, expected 1",
++                                                           model.late_pops - pops_before));
++    wait_late_settled();
++    if (clear) begin
++      reg_read(ADDR_STATUS, rdata);
++      model.late = 1'b1;
++    end
++    flag = rdata[8];
++    $display("%0d: meet series %0d step %0d, %0s: LATE %0d", cycle, series, j, clear ? "clear" : "read", flag);
++    meet_frames++;
++
++    // Leave the flag clear for the next frame
++    clear_late(32'h0000_0100, 4'h2);
++    check_late(1'b0, "a clear after a meet frame");
++  endtask
++
++  // Find the first step from lo to hi at which a read misses the pop (P >= D),
++  // then clear at that step and the one before
++  task automatic meet_series(int series, int lo, int hi, output int first_miss);
++    int mid;
++    bit flag;
++    bit cleared;
++    bit read_flag [int];
++    meet_frame(series, lo, 1'b0, flag);
++    read_flag[lo] = flag;
++    meet_frame(series, hi, 1'b0, flag);
++    read_flag[hi] = flag;
++    if (!read_flag[lo] || read_flag[hi])
++      fail($sformatf("bench: the late pop did not cross the access of series %0d between steps %0d and %0d",
++                     series, lo, hi));
++    while (hi - lo > 1) begin
++      mid = (lo + hi) / 2;
++      meet_frame(series, mid, 1'b0, flag);
++      read_flag[mid] = flag;
++      if (flag) lo = mid;
++      else hi = mid;
++    end
++    first_miss = hi;
++    for (int j = hi - 1; j <= hi; j++) begin
++      meet_frame(series, j, 1'b1, cleared);
++      if (cleared == read_flag[j])
++        fail($sformatf("meet series %0d step %0d: a read gave LATE %0d and a clear left LATE %0d, a late pop %0s",
++                       series, j, read_flag[j], cleared, cleared ? "counted twice" : "lost"));
++    end
++    $display("%0d: meet series %0d: a read misses the pop from step %0d on", cycle, series, hi);
++  endtask
++
++  task automatic late_meet();
++    int first_miss [MEET_SERIES];
++    meet_series(0, -32, 31, first_miss[0]);
++    for (int series = 1; series < MEET_SERIES; series++)
++      meet_series(series, first_miss[0] + 8 * series - 4, first_miss[0] + 9 * series + 4, first_miss[series]);
++  endtask
++
++  // Late entries popped after the close. The map closes on the first entry by
++  // step 5 (CAPACITY 0), and the splitter has popped the next ones by then and
++  // puts them back. With now moved by TIME, the first entry is not late and
++  // those behind it are, which the heap order of entries within 1,023 ticks of
++  // now never gives. LATE must then be set, though no pop of the map proper
++  // is late, and stay clear where none of them is late.
++  task automatic late_after_close();
++    bit [11:0] first;
++    bit [11:0] behind;
++    bit [11:0] gap;
++    bit [11:0] time_value;
++    bit [31:0] rdata;
++    for (int i = 1; i < 9; i++) queue_report(i, 400);
++    wait_reports();
++    first = model.deadline[0];
++    behind = model.deadline[1];
++    gap = behind - first;
++    if (gap == 0 || gap[11]) fail("bench: the entries behind the first do not follow it");
++
++    // None late: now 10 ticks before the first deadline
++    time_value = first - 12'd10;
++    reg_write(ADDR_CTRL, 32'h0);
++    reg_write(ADDR_TIME, 32'(time_value));
++    reg_write(ADDR_CTRL, 32'h1);
++    start_frame(MEET_LENGTH);
++    wait_maps();
++    check_late(1'b0, "a map closed on an entry 10 ticks early, with entries behind it 10 and more early");
++
++    // Those behind late: now more than 2,047 ticks past their deadline less the gap
++    time_value = first - 12'd2048 + (gap >> 1);
++    reg_write(ADDR_CTRL, 32'h0);
++    reg_write(ADDR_TIME, 32'(time_value));
++    reg_write(ADDR_CTRL, 32'h1);
++    if (model.entry_late({first, 10'd0}) || !model.entry_late({behind, 10'd1}))
++      fail("bench: TIME does not make the entries behind the first late and the first not");
++    start_frame(MEET_LENGTH);
++    wait_maps();
++    wait_late_settled();
++    if (model.late) fail("bench: the model found a late pop before the close");
++    reg_read(ADDR_STATUS, rdata);
++    $display("%0d: now %0d, first deadline %0d, behind %0d: LATE %0d", cycle, model.now, first, behind, rdata[8]);
++    if (rdata[8] !== 1'b1) fail("LATE not set by late entries popped after the close");
++    model.late = 1'b1;
++    clear_late(32'h0000_0100, 4'h2);
++    check_late(1'b0, "a clear");
 +  endtask
 +
 +  // Late-grant flag and minimum grant
@@ -518,12 +664,31 @@
 +    finish_checks(16);
 +    for (int i = 108; i < 148; i += 3) check_state(i);
 +    check_late(1'b0, "the grant frames");
++
++    // Directed checks on a small heap after a core reset: a clear that meets a
++    // late pop, then late entries popped after the close
++    core_reset(8);
++    wait_init();
++    write_overhead(0, 0);
++    for (int i = 0; i < 9; i++) write_config(i, config_value(1'b1, 500 + i, 0, (i == 0) ? 0 : 200, 300, 300, 4000));
++    reg_write(ADDR_CUTOFF, MEET_ACCESS);
++    reg_write(ADDR_CAPACITY, 0);
++    reg_write(ADDR_CTRL, 32'h1);
++    start_frame(MEET_LENGTH);
++    queue_report(0, 400);
++    wait_reports();
++    wait_maps();
++    check_late(1'b0, "one entry popped at its deadline");
++    late_meet();
++    late_after_close();
++    finish_checks(8);
++    check_late(1'b0, "the directed checks");
 +  endtask
 +
    task automatic run_test(string test);
      case (test)
        "workload": run_workload();
-@@ -1512,6 +1850,7 @@
+@@ -1512,6 +2013,7 @@
        "wrap": run_wrap();
        "regs": run_regs();
        "poll": run_poll();
@@ -531,12 +696,12 @@
        default: fail($sformatf("unknown test %s", test));
      endcase
    endtask
-@@ -1538,6 +1877,8 @@
+@@ -1538,6 +2040,8 @@
                 cycle, frames, reports_accepted, maps_checked, empty_maps, full_maps, beats_checked, skipped, apb_accesses);
        $display("%0d allocations, %0d status, %0d splits, %0d core resets, %0d APB resets",
                 model.allocations, model.status_allocations, model.splits, core_resets, apb_resets);
-+      $display("%0d late pops, STATUS reads judged on LATE %0d, not judged %0d",
-+               model.late_pops, late_reads_checked, late_reads_masked);
++      $display("%0d late pops, STATUS reads judged on LATE %0d, not judged %0d, %0d meet frames",
++               model.late_pops, late_reads_checked, late_reads_masked, meet_frames);
        $display("BENCH PASS");
      end
      $finish;
