@@ -97,3 +97,11 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `011 <011-b0-late-checks.rst>`_
+     - B0 bench: directed late-flag checks (pass; fail on faulty RTL)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
