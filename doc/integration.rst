@@ -4,8 +4,9 @@ Integration notes for dba_sched
 What the chip needs to place, power, clock and time the eight copies of
 ``dba_sched``. The ports, registers and transfer rules are in the interface
 document; the floorplan, grid and clock plan are in the plan. Figures come
-from run 005, the whole sign-off run on the flow of commit 3bf82ae (see
-the runs table).
+from run 012, the release run of both revisions from an empty build on
+commit f9885ce, whose layout gave the same figures as run 005 (flow of
+commit 3bf82ae); see the runs table.
 
 Views
 -----
@@ -96,7 +97,8 @@ the drop is:
      - 1.62%
      - 1.00%
 
-Both rails stay within the 3% limit on each pattern (run 010). The
+Both rails stay within the 3% limit on each pattern (run 010; the
+signed-off pattern again in run 012). The
 worst point is the pair of level-7 heap macros on the south edge near x =
 138 um, between bumps. The chip's bump plan must confirm one of these
 patterns, or give its own, before the drop can be taken as final. A
@@ -150,7 +152,7 @@ function. ``scan_en`` selects shift. Eight chains: ``scan_in[0:6]`` to
 ``pclk``, at 100 MHz. The chains are stitched by placement from flip-flops
 with an inverted output only, so a chain with an odd number of inversions
 gives its data out inverted. ``make scan-shift`` shifts through every chain
-of the routed netlist; in run 005:
+of the routed netlist; in run 012:
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +181,7 @@ Spare cells
 
 1,100 spare cells, 3.78% of the 29,070 instances without fill, decap and
 taps, with no logic cell farther than 13.24 um from a cluster's centre (run
-005). Their inputs are tied, and the spare flip-flops are on scan chains
+012). Their inputs are tied, and the spare flip-flops are on scan chains
 and on ``clk`` or ``pclk`` leaves. ``make spare-map SPARE_STAGE=route``
 checks these rules and writes the map of the spare clusters, each with its
 place, clock and cell mix, to

@@ -105,3 +105,12 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `012 <012-release.rst>`_
+     - Release 1.0: both levels from an empty build, ``--release`` (PASS),
+       hand-over
+     - +111.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 5,102.6
