@@ -4,9 +4,9 @@
 # layout netlist against the RTL, without synthesis hints, took over 5 minutes.
 
 EQUIV_STAGE ?= place
-EQUIV_DIR ?= build/dba_sched/$(EQUIV_STAGE)/equiv
+EQUIV_DIR ?= $(RESULTS_DIR)/$(EQUIV_STAGE)/equiv
 EQUIV_RENAME ?=
-EQUIV_NETLIST := build/dba_sched/$(EQUIV_STAGE)/dba_sched.v
+EQUIV_NETLIST := $(RESULTS_DIR)/$(EQUIV_STAGE)/dba_sched.v
 EQUIV_LIBERTY = $(SYNTH_LIBERTY) \
   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 

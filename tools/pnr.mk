@@ -2,6 +2,14 @@
 
 include flow/config.mk
 
+# A variant of the layout, such as a speed grade, overrides settings in a
+# file of its own, read after the block's
+FLOW_VARIANT ?=
+VARIANT_CONFIG = $(if $(FLOW_VARIANT),flow/config_$(FLOW_VARIANT).mk)
+ifneq ($(FLOW_VARIANT),)
+include $(VARIANT_CONFIG)
+endif
+
 # Place and route run in laypnr, pictures and checks in openroad, which
 # reads the DEF of each stage, and the GDS is streamed with KLayout
 PNR ?= laypnr
@@ -9,7 +17,7 @@ OPENROAD ?= openroad
 STAGE_DB = $(RESULTS_DIR)/$(1)/$(DESIGN_NAME).odb
 
 # Scripts of each stage, so that a change reruns its own stage and those after it
-STAGE_COMMON = flow/setup.tcl flow/config.mk
+STAGE_COMMON = flow/setup.tcl flow/config.mk $(VARIANT_CONFIG)
 FLOORPLAN_SCRIPTS = $(STAGE_COMMON) flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = $(STAGE_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_reports.tcl
 CTS_SCRIPTS = $(STAGE_COMMON) flow/cts.tcl flow/scan.tcl flow/timing_reports.tcl

@@ -4,6 +4,8 @@ FLOP_LEVELS ?= 7
 SYNTH_DIR := build/dba_sched/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dba_sched.v
 SYNTH_SOURCES := $(sort $(wildcard rtl/*.sv))
+# Constraints that synthesis times against; the grade names its own
+export SYNTH_SDC ?= constraints/dba_sched.sdc
 
 # Liberty of the slow corner, as the synthesis script reads it
 ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -24,7 +26,7 @@ synth-settings:
 
 $(SYNTH_DIR)/settings: synth-settings
 
-$(SYNTH_NETLIST): $(SYNTH_SOURCES) constraints/dba_sched.sdc tools/synth.tcl $(SYNTH_DIR)/settings
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) constraints/dba_sched.sdc $(SYNTH_SDC) tools/synth.tcl $(SYNTH_DIR)/settings
 	@echo "synth: FLOP_LEVELS=$(FLOP_LEVELS), log in $(SYNTH_DIR)/synth.log"
 	@gatesyn tools/synth.tcl $(SYNTH_DIR) $(FLOP_LEVELS) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E "FLOW-04[0-2]|^Warning" $(SYNTH_DIR)/synth.log || true

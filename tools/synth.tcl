@@ -67,7 +67,13 @@ set_design_rules -same_polarity
 
 # Read the design
 read_rtl -top dba_sched -parameter FLOP_LEVELS=$flop_levels $sources
-read_sdc -read_dir /opt/signoff constraints/dba_sched.sdc
+# The constraints are those of the 850 MHz block unless SYNTH_SDC names others
+set sdc constraints/dba_sched.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc $::env(SYNTH_SDC)
+}
+puts "synth: constraints $sdc"
+read_sdc -read_dir /opt/signoff $sdc
 
 # Leave room for the layout
 # A late derate 5% above the constraints' own gives the placed paths some
