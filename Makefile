@@ -54,7 +54,7 @@ signoff-run:
 # sign-off compares the two.
 FEED_PATTERN ?= checkerboard
 FEED_PITCH ?= 50
-FEED_POINTS := signoff/$(TOP).feed.toml
+FEED_POINTS ?= signoff/$(TOP).feed.toml
 FEED_BUILT := $(RESULTS_DIR)/feed/$(TOP).feed.toml
 .PHONY: feed-points feed-built
 
@@ -253,3 +253,51 @@ handover:
 	cp $(B0_DIR)/equiv/eq/report.json $(HANDOVER_DIR)/b0/proof_layout_synthesis.json
 	cp $(B0_DIR)/xor/xor.rpt $(HANDOVER_DIR)/b0/xor_a0_b0.rpt
 	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0
+
+# The 1.0 GHz grade: revision B0's function, synthesized and laid out afresh
+# at a 1,000 ps core clock in A0's outline and with A0's pins. Its settings
+# are in flow/config_g1000.mk and its constraints in
+# constraints/dba_sched_g1000.sdc. Each g1000-TARGET runs TARGET of this
+# Makefile on the grade's sources and build folder, build/g1000.
+G1000_DIR := build/g1000
+G1000 = FLOW_VARIANT=g1000 SYNTH_DIR=$(G1000_DIR)/synth SYNTH_SOURCES="$(addprefix $(B0_DIR)/,$(B0_RTL))" \
+  SYNTH_SDC=constraints/dba_sched_g1000.sdc CHECKS_DIR=$(G1000_DIR)/checks \
+  FEED_POINTS=signoff/dba_sched_g1000.feed.toml
+G1000_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
+  feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views \
+  layout-image grid-image
+.PHONY: $(addprefix g1000-,$(G1000_TARGETS)) g1000-signoff g1000-signoff-run g1000-own-checks g1000-release
+
+$(addprefix g1000-,$(G1000_TARGETS)): g1000-%: $(B0_RTL_STAMP)
+	$(MAKE) $* $(G1000)
+
+# Pins of A0's floorplan, which the grade places as they are. The committed
+# list is written from A0's floorplan (make pin-list), and sign-off of the
+# grade compares it with one written on every build.
+PIN_LIST := flow/dba_sched_pins.tcl
+PIN_LIST_BUILT := $(RESULTS_DIR)/pins/dba_sched_pins.tcl
+.PHONY: pin-list pin-list-built
+pin-list-built: $(PIN_LIST_BUILT)
+$(PIN_LIST_BUILT): scripts/pin_list.py $(RESULTS_DIR)/floorplan/$(TOP).def
+	mkdir -p $(dir $@)
+	python3 scripts/pin_list.py $(RESULTS_DIR)/floorplan/$(TOP).def $@
+pin-list: $(PIN_LIST_BUILT)
+	cp $(PIN_LIST_BUILT) $(PIN_LIST)
+
+# Whole sign-off of the grade alone: its stages to GDS, the sign-off command,
+# then own checks
+g1000-signoff: pin-list-built
+	$(MAKE) g1000-gds g1000-feed-built
+	$(MAKE) g1000-signoff-run
+	$(MAKE) g1000-own-checks
+
+g1000-signoff-run:
+	signoff run signoff/dba_sched_g1000.toml --out build/signoff/dba_sched-g1000
+
+g1000-own-checks:
+	$(MAKE) g1000-scan-shift SCAN_STAGE=route
+	$(MAKE) g1000-xcheck XCHECK_NETLIST=$(G1000_DIR)/route/$(TOP).v
+	$(MAKE) g1000-spare-map SPARE_STAGE=route
+	$(MAKE) g1000-check-slvt SLVT_DEF=$(G1000_DIR)/route/$(TOP).def
+	$(MAKE) g1000-check-keepout KEEPOUT_DEF=$(G1000_DIR)/route/$(TOP).def
+	$(MAKE) g1000-clock-report CLOCK_STAGE=route

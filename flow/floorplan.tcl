@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core for the starting utilization and aspect ratio
+# Size the core for the starting utilization and aspect ratio, unless
+# DIE_AREA and CORE_AREA fix the outline
 set site_width [um [[find_site $::env(PLACE_SITE)] getWidth]]
 # Core edges fall on 2.16 um, where rows (0.27) and M4 tracks (0.048) meet, so
 # that macros flush with the core have their pins on track
@@ -36,6 +37,16 @@ set core_width [expr {floor($core_target / $core_height / $site_width) * $site_w
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set fixed_outline [expr {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""}]
+if {$fixed_outline} {
+  lassign $::env(DIE_AREA) die_x1 die_y1 die_width die_height
+  lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
+  if {$die_x1 != 0 || $die_y1 != 0 || $core_x1 != $margin || $core_y1 != $margin} {
+    error "DIE_AREA must start at the origin and CORE_AREA at the core margin of $margin um"
+  }
+  set core_width [expr {$core_x2 - $core_x1}]
+  set core_height [expr {$core_y2 - $core_y1}]
+}
 puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f %%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -25,6 +25,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Place every signal pin where IO_CONSTRAINTS puts it, if it names a list of
+# place_pin commands, and check that the list covers them all
+if {[info exists ::env(IO_CONSTRAINTS)] && $::env(IO_CONSTRAINTS) ne ""} {
+  set pin_list [open $::env(IO_CONSTRAINTS) r]
+  set pin_text [read $pin_list]
+  close $pin_list
+  if {![regexp -line {^# die ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $pin_text -> x1 y1 x2 y2]} {
+    error "$::env(IO_CONSTRAINTS) gives no die area"
+  }
+  set die [$block getDieArea]
+  if {[dbu $x1] != [$die xMin] || [dbu $y1] != [$die yMin] || [dbu $x2] != [$die xMax] || [dbu $y2] != [$die yMax]} {
+    error "$::env(IO_CONSTRAINTS) is for a die of ($x1 $y1) ($x2 $y2), not this one"
+  }
+  source $::env(IO_CONSTRAINTS)
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "$::env(IO_CONSTRAINTS) leaves [llength $unplaced] pins unplaced: [lrange $unplaced 0 9]"
+  }
+  puts "Pins: placed from $::env(IO_CONSTRAINTS)"
+  return
+}
+
 # List the ports that match patterns
 proc port_names {patterns} {
   set names {}

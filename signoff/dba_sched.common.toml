@@ -1,4 +1,4 @@
-# Sign-off settings that revisions A0 and B0 share
+# Sign-off settings that revisions A0 and B0 and the 1.0 GHz grade share
 
 [[macro]]
 name = "fakeram_256x64"
@@ -15,14 +15,6 @@ model = ["models/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dba_sched.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dba_sched.sdc"]
 
 # Clocks, resets and scan ports, which the specification's port budgets do not name
 [[timing.port]]
@@ -69,11 +61,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches eight chains"
-
-# Feed points, written by scripts/feed_points.py from the floorplan
-[[rebuilt]]
-committed = "signoff/dba_sched.feed.toml"
-built = "build/dba_sched/feed/dba_sched.feed.toml"
 
 [[allow]]
 what = "unread_input"

@@ -1,4 +1,4 @@
-include = ["signoff/dba_sched.limits.toml", "signoff/dba_sched.common.toml", "signoff/dba_sched.feed.toml"]
+include = ["signoff/dba_sched.limits.toml", "signoff/dba_sched.common.toml", "signoff/dba_sched.850.toml", "signoff/dba_sched.feed.toml"]
 design = "design.json"
 
 [files]

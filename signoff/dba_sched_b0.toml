@@ -1,5 +1,5 @@
 name = "dba_sched-b0"
-include = ["signoff/dba_sched.limits.toml", "signoff/dba_sched.common.toml", "signoff/dba_sched.feed.toml"]
+include = ["signoff/dba_sched.limits.toml", "signoff/dba_sched.common.toml", "signoff/dba_sched.850.toml", "signoff/dba_sched.feed.toml"]
 design = "eco/b0/design.json"
 
 [files]
