@@ -70,8 +70,9 @@ layout-image: $(LAYOUT_IMAGE_DEF)
 	  || { tail -n 20 $(basename $(LAYOUT_IMAGE_DEF))_image.log; exit 1; }
 
 # Small picture of the routed layout for the README
+DOC_IMAGE ?= doc/layout.png
 doc-image: $(RESULTS_DIR)/route/$(DESIGN_NAME).def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/layout.png LAYOUT_RESOLUTION=0.35 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(DOC_IMAGE) LAYOUT_RESOLUTION=0.35 \
 	  $(OPENROAD) -exit -no_init flow/image.tcl > $(RESULTS_DIR)/route/doc_image.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/route/doc_image.log; exit 1; }
 
