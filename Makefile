@@ -2,7 +2,7 @@
 
 TOP := dba_sched
 FLOP_LEVELS ?= 7
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -22,11 +22,12 @@ bench:
 
 # Constraints and taps on the placed layout
 early: $(RESULTS_DIR)/place/$(TOP).def
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/place/$(TOP).def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/place/$(TOP).def --out build/signoff/early$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
 
-# Whole sign-off of both revisions: A0's stages to GDS, the sign-off
-# command and own checks, then B0's metal change, sign-off and own checks.
-# Ends with a verdict line for each level and fails unless both pass.
+# Whole sign-off of all three levels: A0's stages to GDS, the sign-off
+# command and own checks, then B0's metal change, sign-off and own checks,
+# then the 1.0 GHz grade's stages, sign-off and own checks. Ends with a
+# verdict line for each level and fails unless all pass.
 signoff:
 	bash scripts/signoff_levels.sh
 
@@ -36,6 +37,7 @@ release:
 	status=0; \
 	signoff run signoff/dba_sched.toml --release --out build/signoff/release-dba_sched || status=1; \
 	signoff run signoff/dba_sched_b0.toml --release --out build/signoff/release-dba_sched-b0 || status=1; \
+	signoff run signoff/dba_sched_g1000.toml --release --out build/signoff/release-dba_sched-g1000 || status=1; \
 	exit $$status
 
 # A0 alone: every stage to GDS, the sign-off command, then the project's
@@ -227,8 +229,9 @@ b0-xor-metal:
 	grep -q '^PASS xor: .*M1 and above identical$$' $(XOR_BAD_DIR)/self.rpt
 	@echo "b0-xor-metal: an M2 wire and A0 against itself pass"
 
-# Hand-over of both revisions: each one's database, GDS and views, with the
-# spare map, the proofs and the layer XOR, gathered in build/handover
+# Hand-over of both revisions and the 1.0 GHz grade: each one's database,
+# GDS and views, with the spare maps, the proofs and the layer XOR, gathered
+# in build/handover
 HANDOVER_DIR := build/handover
 HANDOVER_VIEWS = .gds .lef .v .spef .sdc _slow.lib _fast.lib
 .PHONY: handover
@@ -240,6 +243,10 @@ handover:
 	$(MAKE) equiv-synth
 	$(MAKE) equiv-place EQUIV_STAGE=route
 	$(MAKE) b0-equiv-synth b0-equiv b0-xor
+	$(MAKE) g1000-views
+	$(MAKE) g1000-spare-map SPARE_STAGE=route
+	$(MAKE) g1000-equiv-synth
+	$(MAKE) g1000-equiv-place EQUIV_STAGE=route
 	rm -rf $(HANDOVER_DIR)
 	mkdir -p $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0
 	cp $(RESULTS_DIR)/route/$(TOP).odb $(RESULTS_DIR)/route/$(TOP).def $(HANDOVER_DIR)/a0/
@@ -252,7 +259,13 @@ handover:
 	cp $(B0_DIR)/synth/eq/report.json $(HANDOVER_DIR)/b0/proof_synthesis_rtl.json
 	cp $(B0_DIR)/equiv/eq/report.json $(HANDOVER_DIR)/b0/proof_layout_synthesis.json
 	cp $(B0_DIR)/xor/xor.rpt $(HANDOVER_DIR)/b0/xor_a0_b0.rpt
-	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0
+	mkdir -p $(HANDOVER_DIR)/g1000
+	cp $(G1000_DIR)/route/$(TOP).odb $(G1000_DIR)/route/$(TOP).def $(HANDOVER_DIR)/g1000/
+	cp $(addprefix $(G1000_DIR)/views/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/g1000/
+	cp $(G1000_DIR)/checks/spare/spare_map_route.rpt $(HANDOVER_DIR)/g1000/spare_map.rpt
+	cp $(G1000_DIR)/synth/eq/report.json $(HANDOVER_DIR)/g1000/proof_synthesis_rtl.json
+	cp $(G1000_DIR)/route/equiv/eq/report.json $(HANDOVER_DIR)/g1000/proof_layout_synthesis.json
+	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0 $(HANDOVER_DIR)/g1000
 
 # The 1.0 GHz grade: revision B0's function, synthesized and laid out afresh
 # at a 1,000 ps core clock in A0's outline and with A0's pins. Its settings
@@ -262,10 +275,11 @@ handover:
 G1000_DIR := build/g1000
 G1000 = FLOW_VARIANT=g1000 SYNTH_DIR=$(G1000_DIR)/synth SYNTH_SOURCES="$(addprefix $(B0_DIR)/,$(B0_RTL))" \
   SYNTH_SDC=constraints/dba_sched_g1000.sdc CHECKS_DIR=$(G1000_DIR)/checks \
-  FEED_POINTS=signoff/dba_sched_g1000.feed.toml
+  FEED_POINTS=signoff/dba_sched_g1000.feed.toml SIGNOFF_CONFIG=signoff/dba_sched_g1000.toml \
+  DOC_IMAGE=doc/layout_g1000.png
 G1000_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
   feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views \
-  layout-image grid-image
+  layout-image grid-image doc-image
 .PHONY: $(addprefix g1000-,$(G1000_TARGETS)) g1000-signoff g1000-signoff-run g1000-own-checks g1000-release
 
 $(addprefix g1000-,$(G1000_TARGETS)): g1000-%: $(B0_RTL_STAMP)
@@ -283,6 +297,31 @@ $(PIN_LIST_BUILT): scripts/pin_list.py $(RESULTS_DIR)/floorplan/$(TOP).def
 	python3 scripts/pin_list.py $(RESULTS_DIR)/floorplan/$(TOP).def $@
 pin-list: $(PIN_LIST_BUILT)
 	cp $(PIN_LIST_BUILT) $(PIN_LIST)
+
+# The grade's pins, as placed, must be those of the list: names, layers,
+# centres and sizes. The check must fail on a copy with the clock pin moved.
+PINS_DEF ?= $(G1000_DIR)/place/$(TOP).def
+PINS_CHECK_DIR := $(G1000_DIR)/pins
+.PHONY: g1000-check-pins g1000-check-pins-bad
+g1000-check-pins:
+	mkdir -p $(PINS_CHECK_DIR)
+	python3 scripts/pin_list.py $(PINS_DEF) $(PINS_CHECK_DIR)/placed.tcl
+	tail -n +3 $(PIN_LIST) > $(PINS_CHECK_DIR)/listed.txt
+	tail -n +3 $(PINS_CHECK_DIR)/placed.tcl > $(PINS_CHECK_DIR)/placed.txt
+	if diff $(PINS_CHECK_DIR)/listed.txt $(PINS_CHECK_DIR)/placed.txt > $(PINS_CHECK_DIR)/pins.diff; then \
+	  echo "PASS pins: $(PINS_DEF) has the die and the $$(grep -c '^place_pin' $(PIN_LIST)) signal pins of $(PIN_LIST)"; \
+	else head -n 6 $(PINS_CHECK_DIR)/pins.diff; echo "FAIL pins: $(PINS_DEF) differs from $(PIN_LIST)"; exit 1; fi
+
+g1000-check-pins-bad:
+	mkdir -p $(PINS_CHECK_DIR)
+	sed -f tests/cases/pins_moved.sed $(PINS_DEF) > $(PINS_CHECK_DIR)/moved.def
+	if cmp -s $(PINS_DEF) $(PINS_CHECK_DIR)/moved.def; then \
+	  echo "g1000-check-pins-bad: tests/cases/pins_moved.sed changed nothing"; exit 1; fi
+	if $(MAKE) --no-print-directory g1000-check-pins PINS_DEF=$(PINS_CHECK_DIR)/moved.def > $(PINS_CHECK_DIR)/moved.log 2>&1; then \
+	  echo "g1000-check-pins-bad: the moved clock pin passed"; exit 1; fi
+	grep -q "^FAIL pins:" $(PINS_CHECK_DIR)/moved.log && grep -q "pin_name {clk}" $(PINS_CHECK_DIR)/moved.log \
+	  || { tail -n 8 $(PINS_CHECK_DIR)/moved.log; echo "g1000-check-pins-bad: the run failed, but not on the clock pin"; exit 1; }
+	echo "g1000-check-pins-bad: failed on the moved clock pin as expected"
 
 # Whole sign-off of the grade alone: its stages to GDS, the sign-off command,
 # then own checks

@@ -15,3 +15,15 @@ if {[regsub -all -line "^${dba_sdc_period_line}\$" $dba_sdc_text "set clk_period
   error "dba_sched_g1000.sdc: '$dba_sdc_period_line' not found once in $dba_sdc_base"
 }
 eval $dba_sdc_text
+
+# Scan ports in function
+# The tester's 40% of the core period is 400 ps at 1.0 GHz, less than the
+# 470 ps that every port without a budget of its own gets in function (the
+# 850 MHz block's 40% of 1,176 ps met it). In function the scan inputs reach
+# only the flops' deselected scan pins and the scan outputs are unused, so
+# they keep the 470 ps of the other ports there; shift keeps its 40% of the
+# 10 ns period.
+if {$mode ne "shift"} {
+  set_input_delay {*}$core_edge -max 470 $core_scan_inputs
+  set_output_delay {*}$core_edge -max 470 $core_scan_outputs
+}

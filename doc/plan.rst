@@ -482,11 +482,11 @@ every macro's M4 supply stripes at every crossing, about 700 for each net on
 a 256x64 macro and about 90 on a 64x28 one. The IR-drop limit of 3% per rail
 is the block's share. IR drop is judged with
 the chip's feed points as the sources, never with every strap end. The feed
-points assumed are the chip's bumps, each net's 50 um apart (VDD at 25 + 50i,
-25 + 50j um and VSS at 50i, 50j um), each a 16 um pad over the M9 straps
-under it. With both nets' bumps on one 50 um checkerboard, the drop on VSS
-was 4.7% under the heap macros, so the chip's bump plan must confirm the
-denser pattern.
+points assumed are the chip's bumps, each a 16 um pad over the M9 straps
+under it, on one 50 um checkerboard of both nets with VSS at the die's
+origin, the least favourable of the three patterns that run 010 judged
+(2.66% on VSS at the level-7 heap macros). The chip's bump plan must
+confirm it.
 
 Clock plan
 ----------
@@ -541,3 +541,104 @@ loss, because no chip-level timing of the block has been run. In run 005 it
 cost 2,326 more hold cells (4,305 in all, most on the scan shift paths) and
 about 135 um\ :sup:`2` of cell area. The integration notes give the slack that
 results and the views that the chip times the block with.
+
+The 1.0 GHz grade
+-----------------
+
+The grade ``dba_sched-g1000`` is a faster speed grade of the block, a
+drop-in for the same place on the chip: revision B0's function (A0's RTL
+with B0's patch), synthesized and laid out afresh at a 1,000 ps core clock.
+Every other target stands as above: the SS corner with 5% OCV, 35 ps of
+setup and 8 ps of hold uncertainty, the port budgets in ps, APB and shift
+clocks, both modes, full scan, clock gating, SLVT at most 32% of cells,
+spares, keep-out and layers, IR drop at most 3% per rail on the
+checkerboard of bumps that release 1.0 signed off on, and A0's outline
+(200.502 x 127.44 um) and pins, so that its abstract drops into the chip's
+floorplan unchanged. A0 and B0 are not touched: the grade has its own
+constraints (``constraints/dba_sched_g1000.sdc``, A0's with the core period
+replaced), settings (``flow/config_g1000.mk``), build folder
+(``build/g1000``) and sign-off configuration.
+
+Budgets at 1,000 ps
+~~~~~~~~~~~~~~~~~~~
+
+At the SS corner a scan flip-flop's clock-to-output is about 75 ps and its
+setup about 20 ps. With the 35 ps of uncertainty and 5% OCV on the data
+path, the budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 850 MHz
+     - 1.0 GHz
+   * - Register to register, logic and wire
+     - about 995 ps
+     - about 830 ps
+   * - ``map_ready`` (530 ps in) to the map's read index
+     - about 560 ps
+     - about 395 ps
+   * - Reports (470 ps in) to their registers
+     - about 620 ps
+     - about 450 ps
+   * - ``frame_sync`` (590 ps in) to its register
+     - about 500 ps
+     - about 340 ps
+   * - Register to ``rpt_ready`` (470 ps out)
+     - about 570 ps
+     - about 400 ps
+   * - Register to the allocation stream (530 ps out)
+     - about 510 ps
+     - about 340 ps
+
+On the 850 MHz layout, ``map_ready`` into the map's read index left 105 ps
+and heap level 8's read paths (level 9's macro into level 8's held words)
+155 ps, so at 1,000 ps they would miss by about 70 ps and 20 ps. The grade
+closes them with logic synthesized against the 1,000 ps clock, which picks
+SLVT and faster structures where the paths need them, and with the macro
+placement below. SLVT stays on critical paths only; the budget is 32% of
+cells.
+
+Scan ports keep 470 ps in function, the budget of every port that has none
+of its own, since the tester's 40% of the core period would be only 400 ps;
+in function the scan inputs reach only deselected scan pins. Shift keeps
+40% of its 10 ns.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macros take most of the power, charged on their clock pins, so the
+workload's power rises with the clock: 48.7 mW at 1.0 GHz against 41.9 mW at
+850 MHz. On the 850 MHz macro placement that took the VSS drop on the
+checkerboard from 2.66% to 3.10% (run 013), at the two level-7 macros on the
+south edge. Each 64x28 macro draws about as much as a 256x64 one, 4 mA on
+each net, in a sixth of its footprint; stacked at the south edge, the pair
+drew the current of its far net 45 um up the eleven M9 straps above it to
+the next row of bumps. More cuts in each macro stack (four columns for two)
+and other places along the south edge gained at most 0.1% or moved the miss
+to VDD (run 014): the drop lies in the M9 straps, not in the vias.
+
+The grade's floorplan therefore stacks the level-7 pair on top of heap
+level 8, at 26 to 40 um, between the bump rows at y = 0 and 50 um, in a
+column centred under the bumps at x = 150 um: VDD below at (150, 0), VSS
+above at (150, 50), both 20 to 25 um away along the straps. The map buffer
+next to the map's other buffer moves west of the column. The drop falls to
+about 1.8% on VDD and 1.9% on VSS. The grid itself (M9 straps 0.48 um at a
+1.2 um pitch for each net, M8 over every rail and macro stripe) is already
+as dense as the spacing rules allow, so it is A0's.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+- Outline, core, keep-out, layers and every signal pin as A0's: the pins are
+  placed from a list written from A0's floorplan (``make pin-list``), and
+  sign-off compares the list with one written from A0's floorplan on every
+  build.
+- South row, west to east: the four state banks, heap level 9, map buffer 0,
+  the column of heap level 8 and the level-7 pair, then map buffer 1 at the
+  south-east corner. The north row follows the state banks as in A0.
+- Clock tree, macro clock advance (60 ps, within 20 ps), hold margin (6 ps
+  beyond the 8 ps uncertainty) and Vt mix as A0's: the synthesized netlist
+  already closes the clock with them.
+- Spares, chains and clock gates as A0's settings give them for the
+  grade's netlist.

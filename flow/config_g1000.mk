@@ -13,3 +13,12 @@ export CORE_AREA = 2.16 2.16 198.342 125.28
 
 # Pins where the 850 MHz block has them, from its floorplan (make pin-list)
 export IO_CONSTRAINTS = flow/dba_sched_pins.tcl
+
+# South macro row, west to east (| for a channel). Heap level 8 and the two
+# level-7 macros stand in one column, the level-7 pair on top of level 8 at
+# mid-height between the bump rows, centred under the bump column at
+# x = 150 um, where both nets' bumps lie 20 to 25 um away along the M9
+# straps. On the south edge the pair drew its far net's current 45 um
+# along the same eleven straps and dropped 3.1% on VSS at 1.0 GHz (runs 013
+# and 014); here it drops 1.9%.
+export MACRO_SOUTH_ROW = state0:MY | state1:R0 state2:MY | state3:R0 level9:MY | map0:R0 | level8+stack:R0 | | map1:R0

@@ -42,14 +42,42 @@ proc place_block {inst x y orient} {
 # Lay out the south row from west to east in back-to-back pairs. Pins are on
 # the west edge at R0 and on the east edge at MY, so every pin edge faces a
 # channel and none faces the core boundary.
+# MACRO_SOUTH_ROW may give another order, as words NAME:ORIENT from west to
+# east with | for a channel (two in a row make one of twice the width); NAME
+# is state0 to state3, level9, level8, stack (the level-7 macros) or map0 and
+# map1, each once, and NAME+NAME stacks macros in one column from the south.
 set core [$block getCoreArea]
-set south_columns [list \
-  [list [dict get $state 0] MY] channel \
-  [list [dict get $state 1] R0] [list [dict get $state 2] MY] channel \
-  [list [dict get $state 3] R0] [list [lindex $heap_level9 0] MY] channel \
-  [list [lindex $heap_level8 0] R0] [list $heap_stack MY] channel \
-  [list [dict get $map_buffers 0] R0] channel \
-  [list [dict get $map_buffers 1] R0]]
+set south_row "state0:MY | state1:R0 state2:MY | state3:R0 level9:MY | level8:R0 stack:MY | map0:R0 | map1:R0"
+if {[info exists ::env(MACRO_SOUTH_ROW)] && $::env(MACRO_SOUTH_ROW) ne ""} {
+  set south_row $::env(MACRO_SOUTH_ROW)
+}
+set south_macros [dict create \
+  state0 [dict get $state 0] state1 [dict get $state 1] state2 [dict get $state 2] state3 [dict get $state 3] \
+  level9 [lindex $heap_level9 0] level8 [lindex $heap_level8 0] stack $heap_stack \
+  map0 [dict get $map_buffers 0] map1 [dict get $map_buffers 1]]
+set south_columns {}
+set south_seen {}
+foreach word $south_row {
+  if {$word eq "|"} {
+    lappend south_columns channel
+    continue
+  }
+  if {![regexp {^([\w+]+):(R0|MY)$} $word -> names orient]} {
+    error "MACRO_SOUTH_ROW: bad word $word"
+  }
+  set insts {}
+  foreach name [split $names +] {
+    if {![dict exists $south_macros $name] || $name in $south_seen} {
+      error "MACRO_SOUTH_ROW: bad or repeated name $name in $word"
+    }
+    lappend south_seen $name
+    lappend insts {*}[dict get $south_macros $name]
+  }
+  lappend south_columns [list $insts $orient]
+}
+if {[llength $south_seen] != [dict size $south_macros]} {
+  error "MACRO_SOUTH_ROW places [llength $south_seen] of the [dict size $south_macros] south macros"
+}
 
 # Share the remaining width among the channels
 set used_width 0

@@ -114,3 +114,19 @@ commit it ran on.
      - 0
      - 0
      - 5,102.6
+   * - `013 <013-g1000-first.rst>`_
+     - 1.0 GHz grade, first layout: sign-off (FAIL: ir, sdc, record)
+     - +45.6
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 5,059.5
+   * - `014 <014-g1000-ir.rst>`_
+     - 1.0 GHz grade: IR drop on seven layouts (power and ir only)
+     - +74.1 (flow, layout chosen)
+     - 0
+     - +6.8 (FF, flow)
+     - 0
+     - not run
+     - 5,042.1

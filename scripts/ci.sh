@@ -72,6 +72,20 @@ step b0-reset-xcheck make xcheck XCHECK_NETLIST=build/dba_sched/eco/dba_sched.v
 step feed-points make feed-built
 step b0-xor-check-fails make b0-xor-bad
 
+# The 1.0 GHz grade: synthesis and its proof, the flow through placement,
+# the early check, the placed netlist's proof, floorplan rules and pins
+step g1000-synthesis make g1000-synth
+step g1000-equivalence-synthesis make g1000-equiv-synth
+step g1000-placement make g1000-place
+step g1000-equivalence-placement make g1000-equiv-place
+step g1000-early verdict build/ci/g1000-early.log \
+  signoff run signoff/dba_sched_g1000.toml --early build/g1000/place/dba_sched.def --out build/signoff/ci-g1000-early
+step g1000-floorplan make g1000-check-floorplan
+step g1000-pins make g1000-check-pins
+step g1000-pins-check-fails make g1000-check-pins-bad
+step g1000-pin-list bash -c 'make pin-list-built && cmp build/dba_sched/pins/dba_sched_pins.tcl flow/dba_sched_pins.tcl'
+step g1000-feed-points bash -c 'make g1000-feed-built && cmp build/g1000/feed/dba_sched.feed.toml signoff/dba_sched_g1000.feed.toml'
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

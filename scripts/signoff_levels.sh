@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of revisions A0 and B0
+# Sign-off of revisions A0 and B0 and of the 1.0 GHz grade
 
 set -u
 cd "$(dirname "$0")/.."
@@ -81,6 +81,23 @@ if $make_command eco-gds b0-sources b0-synth; then
   own b0-reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/eco/dba_sched.v
 else
   not_judged dba_sched-b0 "the B0 metal change did not build"
+fi
+
+# The 1.0 GHz grade: B0's function laid out afresh, sign-off, own checks
+if $make_command pin-list-built && $make_command g1000-gds g1000-feed-built; then
+  judge dba_sched-g1000 signoff/dba_sched_g1000.toml
+  own g1000-pins $make_command g1000-check-pins PINS_DEF=build/g1000/route/dba_sched.def
+  own g1000-floorplan $make_command g1000-check-floorplan CHECK_DEF=build/g1000/route/dba_sched.def
+  own g1000-synthesis-proof $make_command g1000-equiv-synth
+  own g1000-layout-proof $make_command g1000-equiv-place EQUIV_STAGE=route
+  own g1000-scan-shift $make_command g1000-scan-shift SCAN_STAGE=route
+  own g1000-reset-xcheck $make_command g1000-xcheck XCHECK_NETLIST=build/g1000/route/dba_sched.v
+  own g1000-spare-map $make_command g1000-spare-map SPARE_STAGE=route
+  own g1000-slvt $make_command g1000-check-slvt SLVT_DEF=build/g1000/route/dba_sched.def
+  own g1000-keepout $make_command g1000-check-keepout KEEPOUT_DEF=build/g1000/route/dba_sched.def
+  own g1000-clock-report $make_command g1000-clock-report CLOCK_STAGE=route
+else
+  not_judged dba_sched-g1000 "the grade's layout did not build"
 fi
 
 # Print one line for each level and the own checks
