@@ -323,9 +323,21 @@ g1000-check-pins-bad:
 	  || { tail -n 8 $(PINS_CHECK_DIR)/moved.log; echo "g1000-check-pins-bad: the run failed, but not on the clock pin"; exit 1; }
 	echo "g1000-check-pins-bad: failed on the moved clock pin as expected"
 
+# The grade's constraints, written from A0's by scripts/grade_sdc.py. The
+# committed file is written with make grade-sdc, and sign-off of the grade
+# compares it with one written on every build.
+GRADE_SDC_BUILT := $(G1000_DIR)/sdc/dba_sched_g1000.sdc
+.PHONY: grade-sdc grade-sdc-built
+grade-sdc-built: $(GRADE_SDC_BUILT)
+$(GRADE_SDC_BUILT): scripts/grade_sdc.py constraints/dba_sched.sdc
+	mkdir -p $(dir $@)
+	python3 scripts/grade_sdc.py constraints/dba_sched.sdc $@
+grade-sdc: $(GRADE_SDC_BUILT)
+	cp $(GRADE_SDC_BUILT) constraints/dba_sched_g1000.sdc
+
 # Whole sign-off of the grade alone: its stages to GDS, the sign-off command,
 # then own checks
-g1000-signoff: pin-list-built
+g1000-signoff: pin-list-built grade-sdc-built
 	$(MAKE) g1000-gds g1000-feed-built
 	$(MAKE) g1000-signoff-run
 	$(MAKE) g1000-own-checks

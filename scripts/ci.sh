@@ -84,6 +84,7 @@ step g1000-floorplan make g1000-check-floorplan
 step g1000-pins make g1000-check-pins
 step g1000-pins-check-fails make g1000-check-pins-bad
 step g1000-pin-list bash -c 'make pin-list-built && cmp build/dba_sched/pins/dba_sched_pins.tcl flow/dba_sched_pins.tcl'
+step g1000-constraints bash -c 'make grade-sdc-built && cmp build/g1000/sdc/dba_sched_g1000.sdc constraints/dba_sched_g1000.sdc'
 step g1000-feed-points bash -c 'make g1000-feed-built && cmp build/g1000/feed/dba_sched.feed.toml signoff/dba_sched_g1000.feed.toml'
 
 echo

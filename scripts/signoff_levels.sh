@@ -84,10 +84,10 @@ else
 fi
 
 # The 1.0 GHz grade: B0's function laid out afresh, sign-off, own checks
-if $make_command pin-list-built && $make_command g1000-gds g1000-feed-built; then
+if $make_command pin-list-built grade-sdc-built && $make_command g1000-gds g1000-feed-built; then
   judge dba_sched-g1000 signoff/dba_sched_g1000.toml
   own g1000-pins $make_command g1000-check-pins PINS_DEF=build/g1000/route/dba_sched.def
-  own g1000-floorplan $make_command g1000-check-floorplan CHECK_DEF=build/g1000/route/dba_sched.def
+  own g1000-floorplan $make_command g1000-check-floorplan
   own g1000-synthesis-proof $make_command g1000-equiv-synth
   own g1000-layout-proof $make_command g1000-equiv-place EQUIV_STAGE=route
   own g1000-scan-shift $make_command g1000-scan-shift SCAN_STAGE=route

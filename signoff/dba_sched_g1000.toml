@@ -26,3 +26,8 @@ built = "build/g1000/feed/dba_sched.feed.toml"
 [[rebuilt]]
 committed = "flow/dba_sched_pins.tcl"
 built = "build/dba_sched/pins/dba_sched_pins.tcl"
+
+# Constraints, written by scripts/grade_sdc.py from A0's
+[[rebuilt]]
+committed = "constraints/dba_sched_g1000.sdc"
+built = "build/g1000/sdc/dba_sched_g1000.sdc"
