@@ -27,3 +27,17 @@ dba_sched-b0,setup_slack_ns,0.112437
 dba_sched-b0,synth_cells,21845
 dba_sched-b0,timed_endpoints,35540
 dba_sched-b0,wire_length_um,220803
+dba_sched-g1000,bench_map_cycles,531
+dba_sched-g1000,cell_area_um2,5058.15
+dba_sched-g1000,core_area_um2,24153.9
+dba_sched-g1000,die_area_um2,25552
+dba_sched-g1000,excepted_endpoints,372
+dba_sched-g1000,exceptions,12
+dba_sched-g1000,hold_slack_ns,0.006271
+dba_sched-g1000,max_delays_ns,11
+dba_sched-g1000,period_ns,1
+dba_sched-g1000,power_mw,48.6805
+dba_sched-g1000,setup_slack_ns,0.0789
+dba_sched-g1000,synth_cells,22092
+dba_sched-g1000,timed_endpoints,35534
+dba_sched-g1000,wire_length_um,221765
