@@ -186,3 +186,58 @@ and on ``clk`` or ``pclk`` leaves. ``make spare-map SPARE_STAGE=route``
 checks these rules and writes the map of the spare clusters, each with its
 place, clock and cell mix, to
 ``build/checks/spare/spare_map_route.rpt``.
+
+The 1.0 GHz grade
+-----------------
+
+The grade ``dba_sched-g1000`` is revision B0's function laid out afresh for
+a 1,000 ps core clock. It drops into the same place as A0 and B0: its
+abstract has A0's outline (200.502 x 127.44 um) and every signal pin at
+A0's place, layer and size (``make g1000-check-pins``), so the chip's
+floorplan, pin plan and bump plan do not change. Inside, the macros of the
+south row stand in another order, and the clock tree, repair buffers and
+routing are its own.
+
+``make g1000-views`` writes its views into ``build/g1000/views/`` as for
+A0 (abstract, netlist, parasitics, GDS, functional constraints, and a
+timing model at SS and at FF, each written in a session with that corner
+alone and without the input driving cell). ``make handover`` puts them,
+with the database, the spare map and both proofs, in
+``build/handover/g1000/``. The grade's constraints
+(``constraints/dba_sched_g1000.sdc``) are A0's with the 1,000 ps period,
+and scan ports kept at 470 ps in function.
+
+Figures of the grade are from run 015 (commit c7ae4bc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade
+   * - Core clock
+     - 1,000 ps; 10 ns in scan shift
+   * - Setup slack at SS
+     - +78.9 ps (``frame_sync`` into the frame counter)
+   * - Hold slack at SS and FF
+     - +23.6 ps at SS, +6.3 ps at FF, beyond the 8 ps uncertainty
+   * - Power, workload at TT (estimate)
+     - 48.7 mW, 42.4 mW of it in the macros (A0: 41.9 mW at 850 MHz)
+   * - Static IR drop, 50 um checkerboard, VSS at the origin
+     - VDD 1.78%, VSS 1.88% (A0: 1.55% and 2.66%)
+   * - ``clk`` skew, SS
+     - 17.6 ps over 8,252 registers; insertion 240.1 to 257.7 ps, mean 249.8 ps; ``pclk`` 8.4 ps over 94, mean 108.5 ps
+   * - SLVT share
+     - 1.6% of 28,540 standard cells
+   * - Spare cells
+     - 1,100, 3.85% of 28,555 instances, every logic cell within 13.24 um of a cluster
+   * - Scan
+     - 8 chains, 8,340 scan flip-flops: chains 0 to 6 on ``clk`` (1,178 or 1,179 each; 2, 4 and 6 invert), chain 7 on ``pclk`` (91, inverting)
+
+Power rises with the clock, since the macros' power is charged on their
+clock pins. The level-7 heap macros, which drop most, stand on top of heap
+level 8 under the bump column at x = 150 um, between a VDD bump at (150, 0)
+and a VSS bump at (150, 50): the grade's drop depends on those two bumps
+more than A0's does, so the chip's bump plan must keep them. The macros are
+clocked about 60 ps ahead of the registers, as in A0. The port budgets in
+ps are A0's, so the chip's logic at the ports keeps its budgets; only the
+period is shorter.

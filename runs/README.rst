@@ -130,3 +130,11 @@ commit it ran on.
      - 0
      - not run
      - 5,042.1
+   * - `015 <015-g1000-signoff.rst>`_
+     - 1.0 GHz grade: sign-off (PASS), own checks, recorded
+     - +78.9
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 5,058.2
