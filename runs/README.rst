@@ -138,3 +138,12 @@ commit it ran on.
      - 0
      - 0
      - 5,058.2
+   * - `016 <016-release-1.1.rst>`_
+     - Release 1.1: all three levels from an empty build, ``--release``
+       (PASS), hand-over
+     - +78.9 (grade); +111.9 (A0)
+     - 0
+     - +6.3 (FF, grade); +5.6 (FF, A0)
+     - 0
+     - 0
+     - 5,058.2 (grade)

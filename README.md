@@ -5,7 +5,9 @@ takes decoded DBRu reports from the MAC, keeps a backlog, a credit and grants
 in flight for each of 1,024 T-CONTs, orders the waiting requests by deadline
 in a pipelined 1,023-entry heap, and once a frame streams a map of up to 256
 allocation structures to the framer. It is one flat block in ASAP7 at
-850 MHz with 15 SRAM macros, and the chip carries eight copies.
+850 MHz with 15 SRAM macros, and the chip carries eight copies. A faster
+speed grade of revision B0's function, laid out for 1.0 GHz in the same
+outline and with the same pins, is signed off as release 1.1.
 
 ![Routed layout](doc/layout.png)
 
@@ -15,6 +17,13 @@ and the map buffers along the south edge, and the process-monitor keep-out in
 the north-east corner.
 
 ## Targets and results
+
+Release 1.1 adds the 1.0 GHz grade (see below) and leaves both revisions
+as released in 1.0. Run 016 took a clean checkout of commit c5f466c, with
+the locked limits beside it, through `make signoff` from an empty build
+(all three levels: `SIGNOFF PASS` on A0 (30 passed), B0 (31) and the grade (30), own checks 23 passed, 0 failed) and `make release` (`--release` on each: `SIGNOFF PASS dba_sched: 30 passed; not applicable: frozen, antenna, levels, faults`, `SIGNOFF PASS dba_sched-b0: 31 passed; not applicable: antenna, levels, faults`, `SIGNOFF PASS dba_sched-g1000: 30 passed; not applicable: frozen, antenna, levels, faults`);
+the commits after c5f466c add only records and documents. A0's and B0's
+figures in the table below are those of run 012 and equal in run 016.
 
 Release 1.0 is built from commit f9885ce: every source, script and
 configuration of the release is as there, and the commits after it add only
@@ -27,8 +36,8 @@ configurations) on that build. Runs are recorded in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, A0 (`dba_sched`) | SIGNOFF PASS | `SIGNOFF PASS dba_sched: 29 passed`, with `--release` too; lock not applicable in a clean checkout (passed in the working checkout) | 012 |
-| Sign-off, B0 (`dba_sched-b0`) | SIGNOFF PASS | `SIGNOFF PASS dba_sched-b0: 30 passed`, with `--release` too; lock not applicable in a clean checkout | 012 |
+| Sign-off, A0 (`dba_sched`) | SIGNOFF PASS | `SIGNOFF PASS dba_sched: 29 passed`, with `--release` too; lock not applicable in that clean checkout (passed in the working checkout). In run 016, with the lock beside the checkout: `30 passed`, with `--release` too | 012, 016 |
+| Sign-off, B0 (`dba_sched-b0`) | SIGNOFF PASS | `SIGNOFF PASS dba_sched-b0: 30 passed`, with `--release` too; lock not applicable in a clean checkout. In run 016: `31 passed`, with `--release` too | 012, 016 |
 | Size | about 47,000 instances; the plan's "Size" section projects about 31,000 at `FLOP_LEVELS` 7 | 29,070 instances besides fill, decap and taps (29,055 cells and 15 macros) at `FLOP_LEVELS` 7; 21,704 cells from synthesis | 012 |
 | Outline | 1.6:1 at 54% starting utilization; die area at most 25,552 um2 (fixed at RTL freeze) | die 200.502 x 127.44 um (25,552 um2), core 196.182 x 123.12 um at 54.0%; 57.2% routed | 012 |
 | Core clock at SS, 0.63 V, 100 C | 850 MHz, setup slack >= 0 | +111.9 ps setup (A0), +112.4 ps (B0) | 012 |
@@ -67,6 +76,45 @@ its seed, and five more draws on A0 found no judged marker either (run
 pins only. Integration figures (views, clocks, power feed points, scan
 chains) are in [doc/integration.rst](doc/integration.rst).
 
+## The 1.0 GHz grade (release 1.1)
+
+![Routed layout of the 1.0 GHz grade](doc/layout_g1000.png)
+
+The grade `dba_sched-g1000` is revision B0's function synthesized and laid
+out afresh at a 1,000 ps core clock, a drop-in for A0's place on the chip:
+same outline and pins, same port budgets in ps. Its south row stacks the
+two level-7 heap macros on top of heap level 8 under a bump column (the
+picture's fourth macro from the east on the south edge), which took the VSS
+drop from 3.10% to 1.88% (runs 013 and 014). Its figures come from run 015
+(the grade's layout of commit c7ae4bc, recorded in commit c5f466c) and
+run 016, the release run of all three levels from an empty build on a
+clean checkout of commit c5f466c, whose grade layout equals run 015's.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off (`dba_sched-g1000`) | SIGNOFF PASS | `SIGNOFF PASS dba_sched-g1000: 30 passed` in `make signoff`, and with `--release`; lock check applied and passed | 015, 016 |
+| Function | B0's RTL, no other change | synthesized netlist = B0 RTL, routed netlist = synthesized netlist (both proved) | 015 |
+| Outline and pins | A0's: die 200.502 x 127.44 um (25,552 um2), A0's pins | die 200.502 x 127.44 um; all 232 signal pins as A0's (`make g1000-check-pins`, and the LEF's pins equal A0's) | 015 |
+| Core clock at SS, 0.63 V, 100 C | 1,000 ps, setup slack >= 0 | +78.9 ps (worst: `frame_sync` into the frame counter) | 015 |
+| Hold at SS and FF | >= 0, 6 ps margin aimed at in repair | +23.6 ps at SS, +6.3 ps at FF | 015 |
+| Uncertainty and OCV | 35 ps setup, 8 ps hold, 5% | as A0's, in the grade's constraints | 015 |
+| Port budgets | A0's in ps | met at SS and FF in the functional mode; scan ports kept at 470 ps in function | 015 |
+| Modes, scan shift | functional and shift at 100 MHz, every flop on a chain | both modes signed off; 8 chains, 8,340 scan flip-flops, longest 1,179, shifted through on the routed netlist | 015 |
+| Map of 256 allocations | <= 600 cycles | 531 cycles | 015 |
+| Static IR drop, checkerboard of release 1.0 | <= 3% per rail | VDD 1.78%, VSS 1.88% | 015 |
+| Power at 1.0 GHz | workload at TT (estimate) | 48.7 mW, 42.4 mW of it in the macros | 015 |
+| SLVT share | <= 32% of cells | 1.6% | 015 |
+| Spare cells | >= 2% of instances, every cell within 15 um, spare flops on chains | 3.85% (1,100 of 28,555), 13.24 um, 130 spare flops all on chains | 015 |
+| Clock | skew <= 30 ps, macros 60 ps ahead within 20 ps | 17.6 ps over 8,252 registers; macros 59.7 to 71.2 ps ahead | 015 |
+| Keep-out, layers | as A0 | clean; signals M1-M7, supply M8-M9 | 015 |
+
+The plan's section "The 1.0 GHz grade" derives the budgets, and the
+integration notes' section of the same name gives the grade's views, clock,
+power and IR drop. The projected 64 ps miss of the 850 MHz layout's worst
+paths did not appear: synthesized against the 1,000 ps clock, the logic
+met it with 46 ps to spare on the first layout (run 013), so no RTL change
+was needed.
+
 ## Status
 
 Release 1.0 (built from commit f9885ce) closes both revisions. Revision A0
@@ -87,9 +135,18 @@ RTL freeze: the RTL of commit a031b57 is frozen. Later RTL changes need a
 reason from a report, a review or a failing test. Revision B0's RTL and
 bench changes are patches in `eco/b0/`, applied to a copy.
 
+The 1.0 GHz grade (release 1.1) is signed off (run 015) on its own
+constraints, settings and sign-off configuration, with A0 and B0 untouched:
+A0's synthesized netlist and every stage's DEF are byte-for-byte those of
+release 1.0 after the flow's changes for the grade, and both levels' record
+checks compare their figures with release 1.0's rows.
+
 Open: the chip's bump plan. IR drop was signed off on a 50 um checkerboard
 of both nets, the least favourable of the patterns studied (run 010); the
-chip must confirm it or give its own pattern.
+chip must confirm it or give its own pattern. The grade's drop rests on the
+bumps at (150, 0) and (150, 50) um in particular. Not done, for all three
+levels: drc ran on 55 of the die's 273 windows; lvs traced metal only, as
+ASAP7 has no LVS deck; no flat chip timing was run.
 
 The B0 bench's late run ends with two directed checks (run 011): a clear of
 the late-grant flag that meets a late pop, judged to the cycle on three
@@ -110,11 +167,13 @@ place and route, simulation and equivalence tools named in
 | `make synth` | Synthesis to `build/dba_sched/synth/` |
 | `make floorplan place cts route gds` | Layout stages, each saving its database |
 | `make checks` | Scan shift, four-state reset and spare-map checks |
-| `make signoff` | Both revisions from an empty build: A0's stages to GDS, its sign-off and own checks, then B0's metal change, sign-off and own checks; one verdict line for each level and the own checks' count, in `build/signoff/levels.txt` |
-| `make release` | The sign-off command with `--release` on both levels, on the build of `make signoff` |
-| `make a0-signoff`, `make b0-signoff` | One level alone (`make eco` makes B0 on A0's routed database) |
+| `make signoff` | All three levels from an empty build: A0's stages to GDS, its sign-off and own checks, then B0's metal change, sign-off and own checks, then the 1.0 GHz grade's stages, sign-off and own checks; one verdict line for each level and the own checks' count, in `build/signoff/levels.txt` |
+| `make release` | The sign-off command with `--release` on all three levels, on the build of `make signoff` |
+| `make a0-signoff`, `make b0-signoff`, `make g1000-signoff` | One level alone (`make eco` makes B0 on A0's routed database) |
+| `make g1000-TARGET` | Any stage or check on the 1.0 GHz grade, in `build/g1000/` (for example `g1000-synth`, `g1000-place`, `g1000-gds`, `g1000-views`) |
+| `make pin-list`, `make grade-sdc` | Write the grade's pin list from A0's floorplan, and its constraints from A0's |
 | `make feed-points` | Writes the IR feed points (`signoff/dba_sched.feed.toml`) from the floorplan's M9 straps and the bump pattern |
-| `make handover` | Both revisions' databases, GDS and views, the spare map, the proofs and the XOR report, in `build/handover/` |
+| `make handover` | The databases, GDS and views of both revisions and the grade, the spare maps, the proofs and the XOR report, in `build/handover/` |
 | `make views` | Hand-off views of the routed block: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 
 Test command: `make ci`. It runs the bench, design and lock checks of
@@ -124,8 +183,12 @@ placement, equivalence of the placed netlist with the RTL, `signoff run
 checks. For revision B0 it runs the bench and its late-flag checks on
 faulty RTL, the metal change on the routed A0, both proofs, the spare
 list, the layer XOR, and scan shift and the reset check on the B0 netlist.
-It makes the IR feed points again from the floorplan, and runs each own
-check also on its bad input. It ends with a line `N passed, N failed`.
+For the 1.0 GHz grade it runs synthesis and its proof, the flow through
+placement, the placed netlist's proof, `signoff run --early`, the floorplan
+and pin checks (the pin check also on a moved pin), and compares the
+grade's pin list, constraints and feed points with fresh copies. It makes
+the IR feed points again from the floorplan, and runs each own check also
+on its bad input. It ends with a line `N passed, N failed`.
 The whole sign-off runs are not part of it (`make signoff`).
 
 `build/` holds every result and is never committed.
