@@ -25,9 +25,12 @@ the locked limits beside it, through `make signoff` from an empty build
 the commits after c5f466c add only records and documents. A0's and B0's
 figures in the table below are those of run 012 and equal in run 016.
 
-Release 1.0 is built from commit f9885ce: every source, script and
-configuration of the release is as there, and the commits after it add only
-records and documents. Its figures come from run 012, which took a clean
+Release 1.0 was built from commit f9885ce. The flow and the sign-off
+configuration have changed since for the grade, with A0's settings left as
+they were: A0's synthesized netlist and every stage's DEF built from
+c5f466c are byte-for-byte those built from the release 1.0 sources, and
+B0's metal change on them gives run 012's figures. Release 1.0's figures
+come from run 012, which took a clean
 checkout of commit f9885ce through `make signoff` from an empty build (both
 revisions, the sign-off command and the project's own checks) and then
 `make release` (the sign-off command with `--release` on both
