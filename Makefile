@@ -525,3 +525,124 @@ IR_MAP ?= $(IR_RUN_DIR)/ir_map.png
 .PHONY: ir-map
 ir-map:
 	python3 scripts/ir_map.py $(IR_RUN_DIR) $(IR_MAP)
+
+# The six-level derivative: revision B0's function with heap levels 0 to 5 in
+# flip-flops and level 6 in two 32x46 macros, at 850 MHz in a smaller
+# outline (1.6:1 at 70% starting utilization, die at most 19,000 um2). Its
+# RTL is B0's with the patch of eco/f6, which sets the top's default
+# FLOP_LEVELS to 6; its settings are in flow/config_f6.mk, and it keeps A0's
+# constraints. Each f6-TARGET runs TARGET of this Makefile on the
+# derivative's sources and build folder, build/f6.
+F6_DIR := build/f6
+F6_RTL_STAMP := $(F6_DIR)/rtl.stamp
+F6_SIM_SOURCES = $(sort $(wildcard models/*.sv)) $(addprefix $(F6_DIR)/,$(B0_RTL)) \
+  $(B0_DIR)/tb/dba_sched_model_pkg.sv $(B0_DIR)/tb/dba_sched_tb.sv
+F6 = FLOW_VARIANT=f6 FLOP_LEVELS=6 SYNTH_DIR=$(F6_DIR)/synth SYNTH_SOURCES="$(addprefix $(F6_DIR)/,$(B0_RTL))" \
+  CHECKS_DIR=$(F6_DIR)/checks FEED_POINTS=signoff/dba_sched_f6.feed.toml \
+  SIGNOFF_CONFIG=signoff/dba_sched_f6.toml DOC_IMAGE=doc/layout_f6.png
+F6_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
+  feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views \
+  layout-image grid-image doc-image congestion-map
+.PHONY: f6-sources f6-sim f6-bench $(addprefix f6-,$(F6_TARGETS))
+
+f6-sources: $(F6_RTL_STAMP) $(B0_TB_STAMP)
+
+$(F6_RTL_STAMP): $(B0_RTL_STAMP) eco/f6/rtl.patch
+	rm -rf $(F6_DIR)/rtl
+	mkdir -p $(F6_DIR)
+	cp -r $(B0_DIR)/rtl $(F6_DIR)/
+	patch -s -p1 -d $(F6_DIR) < eco/f6/rtl.patch
+	touch $@
+
+$(addprefix f6-,$(F6_TARGETS)): f6-%: $(F6_RTL_STAMP)
+	$(MAKE) $* $(F6)
+
+# Every bench run on the derivative's sources, in both simulators, with B0's bench
+f6-sim: $(F6_RTL_STAMP) $(B0_TB_STAMP)
+	$(MAKE) sim SIM_DIR=$(F6_DIR)/sim SIM_SOURCES="$(F6_SIM_SOURCES)" SIM_RUNS="$(B0_SIM_RUNS)"
+
+# The sign-off command's lock, design and bench checks on the derivative
+f6-bench: $(F6_RTL_STAMP) $(B0_TB_STAMP)
+	signoff run signoff/dba_sched_f6.toml --only lock,design,bench --out build/signoff/bench-f6
+
+# The derivative's pins must keep A0's edges and A0's order along each edge,
+# at least PIN_MIN_PITCH apart on the tracks, out of the keep-out and clear
+# of the macros on the south and north edges. The check must fail on a copy
+# with a north pin moved in front of heap level 6's macros.
+F6_PINS_DEF ?= $(F6_DIR)/place/$(TOP).def
+F6_PINS_DIR := $(F6_DIR)/pins
+F6_PIN_CHECK = $(COMPACT_PIN_CHECK) --north-macros
+.PHONY: f6-check-pins f6-check-pins-bad f6-pin-positions
+f6-check-pins:
+	$(F6_PIN_CHECK) $(F6_PINS_DEF) $(PIN_LIST)
+
+f6-check-pins-bad:
+	mkdir -p $(F6_PINS_DIR)
+	sed -f tests/cases/f6_pins_north_macro.sed $(F6_PINS_DEF) > $(F6_PINS_DIR)/north_macro.def
+	if cmp -s $(F6_PINS_DEF) $(F6_PINS_DIR)/north_macro.def; then \
+	  echo "f6-check-pins-bad: tests/cases/f6_pins_north_macro.sed changed nothing"; exit 1; fi
+	if $(F6_PIN_CHECK) $(F6_PINS_DIR)/north_macro.def $(PIN_LIST) > $(F6_PINS_DIR)/north_macro.log 2>&1; then \
+	  echo "f6-check-pins-bad: the pin in front of a north macro passed"; exit 1; fi
+	grep -q "^FAIL pins: pin apb_paddr\[0\] at x = 134.028 um lies in front of a north macro" $(F6_PINS_DIR)/north_macro.log \
+	  || { cat $(F6_PINS_DIR)/north_macro.log; echo "f6-check-pins-bad: the check failed, but not on the north macro"; exit 1; }
+	echo "f6-check-pins-bad: failed on the pin in front of heap level 6 as expected"
+
+# The derivative's pin positions, as place_pin commands, for the integration
+# notes and the hand-over
+f6-pin-positions: $(F6_DIR)/route/$(TOP).def
+	mkdir -p $(F6_PINS_DIR)
+	python3 scripts/pin_list.py $< $(F6_PINS_DIR)/pin_positions.tcl "the six-level derivative's routed layout"
+
+# Hold cells: the derivative aims at the compact derivative's 891 at most,
+# and A0's routed layout, with its 4,305, must fail that count
+F6_HOLD_MAX = 891
+.PHONY: f6-hold-cells f6-hold-cells-bad f6-check-floorplan-bad
+f6-hold-cells:
+	$(MAKE) hold-cells HOLD_DEF=$(F6_DIR)/route/$(TOP).def HOLD_MAX=$(F6_HOLD_MAX)
+
+f6-hold-cells-bad: $(RESULTS_DIR)/route/$(TOP).def
+	mkdir -p $(F6_DIR)/check
+	if $(HOLD_CHECK) $< --max $(F6_HOLD_MAX) > $(F6_DIR)/check/hold_cells_bad.log 2>&1; then \
+	  echo "f6-hold-cells-bad: A0's layout passed"; exit 1; fi
+	grep -q "^FAIL hold-cells: [0-9]* hold cells, more than $(F6_HOLD_MAX)$$" $(F6_DIR)/check/hold_cells_bad.log \
+	  || { tail -n 4 $(F6_DIR)/check/hold_cells_bad.log; echo "f6-hold-cells-bad: the check failed, but not on the count"; exit 1; }
+	echo "f6-hold-cells-bad: A0's layout failed the derivative's count as expected"
+
+# The derivative's floorplan check must fail on A0's placed layout, which
+# starts at 54%, under the derivative's 70%
+f6-check-floorplan-bad: $(RESULTS_DIR)/place/$(TOP).def
+	mkdir -p $(F6_DIR)/check
+	if $(MAKE) --no-print-directory f6-check-floorplan CHECK_DEF=$< > $(F6_DIR)/check/floorplan_bad.log 2>&1; then \
+	  echo "f6-check-floorplan-bad: A0's placed layout passed"; exit 1; fi
+	grep "^FAIL" $(F6_DIR)/check/floorplan_bad.log
+	grep -q "^FAIL utilization: .*(from 70 % up to 80 %)" $(F6_DIR)/check/floorplan_bad.log \
+	  || { echo "f6-check-floorplan-bad: the check failed, but not on utilization"; exit 1; }
+	echo "f6-check-floorplan-bad: A0's placed layout failed the derivative's utilization as expected"
+
+# Whole sign-off of the derivative alone: its stages to GDS, the sign-off
+# command, then own checks
+.PHONY: f6-signoff f6-signoff-run f6-own-checks f6-ir-phases
+f6-signoff:
+	$(MAKE) f6-gds f6-feed-built
+	$(MAKE) f6-signoff-run
+	$(MAKE) f6-own-checks
+
+f6-signoff-run:
+	signoff run signoff/dba_sched_f6.toml --out build/signoff/dba_sched-f6
+
+f6-own-checks:
+	$(MAKE) f6-check-pins F6_PINS_DEF=$(F6_DIR)/route/$(TOP).def
+	$(MAKE) f6-check-floorplan
+	$(MAKE) f6-equiv-synth
+	$(MAKE) f6-equiv-place EQUIV_STAGE=route
+	$(MAKE) f6-scan-shift SCAN_STAGE=route
+	$(MAKE) f6-xcheck XCHECK_NETLIST=$(F6_DIR)/route/$(TOP).v
+	$(MAKE) f6-spare-map SPARE_STAGE=route
+	$(MAKE) f6-check-slvt SLVT_DEF=$(F6_DIR)/route/$(TOP).def
+	$(MAKE) f6-check-keepout KEEPOUT_DEF=$(F6_DIR)/route/$(TOP).def
+	$(MAKE) f6-clock-report CLOCK_STAGE=route
+	$(MAKE) f6-hold-cells
+
+# IR drop of the derivative with the bump checkerboard moved over the die
+f6-ir-phases:
+	$(MAKE) ir-phases $(F6) PHASE_DIR=build/phases/dba_sched-f6

@@ -8,6 +8,7 @@ set heap_level9 {}
 set heap_level8 {}
 set heap_stack {}
 set burst {}
+set heap_level6 {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -20,17 +21,19 @@ foreach inst [$block getInsts] {
     {^fakeram_256x64 u_map\W+u_buf([01])(\W|$)} { dict set map_buffers [lindex $match 1] $inst }
     {^fakeram_256x64 u_heap\W} { lappend heap_level9 $inst }
     {^fakeram7_128x64 u_heap\W} { lappend heap_level8 $inst }
-    {^(fakeram7_64x28|fakeram_32x46) u_heap\W} { lappend heap_stack $inst }
+    {^fakeram7_64x28 u_heap\W} { lappend heap_stack $inst }
+    {^fakeram_32x46 u_heap\W} { lappend heap_level6 $inst }
     default { error "macro $key has no place in the floorplan" }
   }
 }
 if {[dict size $state] != 4 || [dict size $config] != 4 || [dict size $map_buffers] != 2
     || [llength $burst] != 1 || [llength $heap_level9] != 1 || [llength $heap_level8] != 1
-    || [llength $heap_stack] ni {2 4}} {
+    || [llength $heap_stack] != 2 || [llength $heap_level6] ni {0 2}} {
   error "unexpected macro set: [dict size $state] state, [dict size $config] configuration,\
-    [dict size $map_buffers] map, [llength $burst] burst, [llength $heap_level9]+[llength $heap_level8]+[llength $heap_stack] heap"
+    [dict size $map_buffers] map, [llength $burst] burst, [llength $heap_level9]+[llength $heap_level8]+[llength $heap_stack]+[llength $heap_level6] heap"
 }
 set heap_stack [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $heap_stack]
+set heap_level6 [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $heap_level6]
 
 # Fix a macro at a corner and orientation
 proc place_block {inst x y orient} {
@@ -129,13 +132,51 @@ if {$x > [$core xMax]} {
   error "south row overruns the core by [um [expr {$x - [$core xMax]}]] um"
 }
 
-# Place the north row over the state banks, burst table back to back with the last bank
+# Place the north row over the state banks, burst table back to back with
+# the last bank. MACRO_NORTH_OFFSET moves the whole row east by that many um
+# (rounded down to the 2.16 um edge step), which opens a pocket at the west
+# edge; its channels stay over those of the south row.
+set north_offset 0
+if {[info exists ::env(MACRO_NORTH_OFFSET)] && $::env(MACRO_NORTH_OFFSET) ne ""} {
+  set edge_dbu [dbu 2.16]
+  set north_offset [expr {[dbu $::env(MACRO_NORTH_OFFSET)] / $edge_dbu * $edge_dbu}]
+}
 foreach bank {0 1 2 3} {
   set below [dict get $state $bank]
   set inst [dict get $config $bank]
-  place_block $inst [[$below getBBox] xMin] [expr {[$core yMax] - [[$inst getMaster] getHeight]}] [$below getOrient]
+  place_block $inst [expr {[[$below getBBox] xMin] + $north_offset}] [expr {[$core yMax] - [[$inst getMaster] getHeight]}] [$below getOrient]
 }
 set inst [lindex $burst 0]
 place_block $inst [[[dict get $config 3] getBBox] xMax] [expr {[$core yMax] - [[$inst getMaster] getHeight]}] MY
+if {[[$inst getBBox] xMax] > [$core xMax]} {
+  error "north row overruns the core by [um [expr {[[$inst getBBox] xMax] - [$core xMax]}]] um"
+}
+
+# Heap level 6 in macros (FLOP_LEVELS 6): the pair stands against the north
+# edge between the burst table and the keep-out, the first in MY and the
+# second in R0 on the two sides of one channel of the south row's width, so
+# that both pin edges face it and it opens south to the flop levels.
+# MACRO_LEVEL6_GAP gives the room in um between the pair's east edge and the
+# keep-out (rounded up to the site); the north pins use the edge between the
+# burst table and the pair.
+if {[llength $heap_level6] == 2} {
+  if {![info exists ::env(MACRO_LEVEL6_GAP)] || $::env(MACRO_LEVEL6_GAP) eq ""} {
+    error "heap level 6 is in macros, but MACRO_LEVEL6_GAP does not place them"
+  }
+  lassign $heap_level6 left right
+  set keepout_west [expr {[[$block getDieArea] xMax] - [dbu $::env(KEEPOUT_SIZE)]}]
+  set gap [expr {([dbu $::env(MACRO_LEVEL6_GAP)] + $site_step - 1) / $site_step * $site_step}]
+  set pair_width [expr {[[$left getMaster] getWidth] + $channel_width + [[$right getMaster] getWidth]}]
+  set x [expr {($keepout_west - $gap - $pair_width - [$core xMin]) / $site_step * $site_step + [$core xMin]}]
+  if {$x < [[$inst getBBox] xMax] + $channel_width} {
+    error "heap level 6 leaves less than a channel beside the burst table"
+  }
+  # The macro's height is no multiple of the M4 track, so its south edge
+  # is put on a track below the core's edge to keep its pins on track
+  set y [expr {([$core yMax] - [[$left getMaster] getHeight]) / $track_step * $track_step}]
+  place_block $left $x $y MY
+  set x [expr {$x + [[$left getMaster] getWidth] + $channel_width}]
+  place_block $right $x $y R0
+}
 
 puts [format "Macros placed, channels %.3f um" [um $channel_width]]

@@ -83,6 +83,47 @@ foreach net_name {VDD VSS} {
 }
 puts "Power grid: $removed_cuts V8 cuts of rail stacks under M8 straps removed"
 
+# Extend an M8 strap over the via pad that sticks out of its end, where an
+# M9 strap of its net straddles the end. pdngen draws the pad a few nm past
+# the strap, which leaves a step below the minimum along the strap's end.
+# Only levels that set PDN_M8_STRAP_ENDS = extend do this.
+if {[info exists ::env(PDN_M8_STRAP_ENDS)] && $::env(PDN_M8_STRAP_ENDS) eq "extend"} {
+  set m8_layer [[ord::get_db_tech] findLayer M8]
+  set extended_ends 0
+  foreach net_name {VDD VSS} {
+    set straps {}
+    set pads {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M8"} {
+          continue
+        }
+        if {[$shape getDY] == $strap_width && [$shape getWireShapeType] eq "STRIPE"} {
+          lappend straps $shape
+        } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
+          lappend pads $shape
+        }
+      }
+    }
+    set end_swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach strap $straps {
+      foreach pad $pads {
+        if {[$pad yMin] < [$strap yMin] || [$pad yMax] > [$strap yMax]} {
+          continue
+        }
+        if {[$pad xMin] < [$strap xMin] && [$pad xMax] > [$strap xMin]} {
+          odb::dbSBox_create $end_swire $m8_layer [$pad xMin] [$strap yMin] [$strap xMin] [$strap yMax] STRIPE
+          incr extended_ends
+        } elseif {[$pad xMax] > [$strap xMax] && [$pad xMin] < [$strap xMax]} {
+          odb::dbSBox_create $end_swire $m8_layer [$strap xMax] [$strap yMin] [$pad xMax] [$strap yMax] STRIPE
+          incr extended_ends
+        }
+      }
+    }
+  }
+  puts "Power grid: $extended_ends M8 strap ends extended over via pads"
+}
+
 # Draw an M8 strap over each of the macros' M4 supply stripes, on its net.
 # pdngen stacks no vias through M8 shapes of its own grid, so the straps are
 # drawn here, after it. Each one covers the M8 pads of the stacks on its

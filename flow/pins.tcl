@@ -5,6 +5,9 @@ set south_top [$core yMin]
 set north_bottom [$core yMax]
 set north_east [$core xMin]
 set map_top [$core yMin]
+set north_pair_west [$block getDieArea]
+set north_pair_west [$north_pair_west xMax]
+set north_west $north_pair_west
 set excludes {}
 set pin_margin [dbu 2]
 foreach inst [$block getInsts] {
@@ -19,9 +22,13 @@ foreach inst [$block getInsts] {
       set map_top [expr {max($map_top, [$box yMax])}]
     }
     lappend excludes -exclude bottom:$span
+  } elseif {[regexp {^u_heap\W} [$inst getName]]} {
+    # Heap level 6's pair, east of the north row, ends the north pins' stretch
+    set north_pair_west [expr {min($north_pair_west, [$box xMin])}]
   } else {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
     set north_east [expr {max($north_east, [$box xMax])}]
+    set north_west [expr {min($north_west, [$box xMin])}]
   }
 }
 
@@ -71,11 +78,20 @@ if {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""} {
   set die_x2 [um [$die xMax]]
   set die_y2 [um [$die yMax]]
   set margin_um [um $pin_margin]
+  # With PIN_WEST_POCKET = 1 and the north row moved off the west edge, the
+  # west pins also use the pocket's stretch of the edge, up to the core's top
+  set west_top $north_bottom
+  if {[info exists ::env(PIN_WEST_POCKET)] && $::env(PIN_WEST_POCKET) == 1} {
+    if {$north_west <= [$core xMin] + $pin_margin} {
+      error "PIN_WEST_POCKET: no north macro stands off the west edge"
+    }
+    set west_top [$core yMax]
+  }
   # Free stretches of each edge, in microns along it
   set free [dict create \
-    W [list [list [expr {[um $south_top] + $margin_um}] [expr {[um $north_bottom] - $margin_um}]]] \
+    W [list [list [expr {[um $south_top] + $margin_um}] [expr {[um $west_top] - $margin_um}]]] \
     E [list [list [expr {[um $map_top] + $margin_um}] [expr {[um $keepout_y1] - $margin_um}]]] \
-    N [list [list [expr {[um $north_east] + $margin_um}] [expr {[um $keepout_x1] - $margin_um}]]]]
+    N [list [list [expr {[um $north_east] + $margin_um}] [expr {[um [expr {min($keepout_x1, $north_pair_west)}]] - $margin_um}]]]]
   set spans {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]

@@ -12,7 +12,8 @@ the list of place_pin commands written from the block's floorplan
 - neighbours on an edge stand at least --min-pitch um apart, centre to
   centre, on the layer's tracks (--track, --track-offset);
 - no pin lies in the north-east keep-out (--keepout um square) or in front
-  of a macro on the south edge (the macros' spans, given with --macro-span).
+  of a macro on the south edge, nor with --north-macros in front of one on
+  the north edge (the macros' spans, from their LEF sizes).
 
 usage: check_pins.py LAYOUT.def PIN_LIST.tcl --min-pitch UM --keepout UM --lef MACRO.lef ...
 """
@@ -83,6 +84,7 @@ def main():
     parser.add_argument("--track-offset", type=float, default=0.012)
     parser.add_argument("--keepout", type=float, required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro, for its width")
+    parser.add_argument("--north-macros", action="store_true", help="check the north pins against the north macros too")
     arguments = parser.parse_args()
     for path in arguments.lef:
         read_lef_widths(path)
@@ -109,6 +111,7 @@ def main():
     keepout_x = die[2] - arguments.keepout
     keepout_y = die[3] - arguments.keepout
     spans = macro_spans(arguments.layout_def)
+    north_spans = macro_spans(arguments.layout_def, die) if arguments.north_macros else []
     summary = []
     for edge in ("W", "E", "N", "S"):
         order = [name for _, name, _ in placed_edges[edge]]
@@ -134,6 +137,10 @@ def main():
                 faults.append(f"pin {name} at {place:.4f} um is off the {layer} tracks")
             if (edge == "N" and place > keepout_x) or (edge == "E" and place > keepout_y):
                 faults.append(f"pin {name} lies in the keep-out")
+            if edge == "N":
+                for x1, x2 in north_spans:
+                    if x1 < place < x2:
+                        faults.append(f"pin {name} at x = {place:.3f} um lies in front of a north macro ({x1:.3f} to {x2:.3f})")
             if edge == "S":
                 for x1, x2 in spans:
                     if x1 < place < x2:
@@ -153,26 +160,32 @@ def main():
           f"edges and in their order, at least {arguments.min_pitch} um apart on the tracks")
 
 
-def macro_spans(path):
-    """x spans of the macros that touch the die's south margin"""
+def macro_spans(path, north_die=None):
+    """x spans of the macros that touch the die's south margin, or its north
+    margin when the die is given"""
     text = open(path).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     spans = []
     # Macros are the FIXED or FIRM components whose master is a fakeram
     for match in re.finditer(r"^\s*- \S+ (fakeram\S*) \+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
         master, x, y, _ = match.groups()
-        if int(y) / units > 5:
-            continue
         lef_width = MACRO_WIDTHS.get(master)
         if lef_width is None:
             raise SystemExit(f"FAIL pins: no width known for macro {master}")
+        if north_die is None:
+            if int(y) / units > 5:
+                continue
+        elif int(y) / units + MACRO_HEIGHTS[master] < north_die[3] - 5:
+            continue
         spans.append((int(x) / units, int(x) / units + lef_width))
     if not spans:
-        raise SystemExit(f"FAIL pins: no macro found on the south edge of {path}")
+        edge = "north" if north_die else "south"
+        raise SystemExit(f"FAIL pins: no macro found on the {edge} edge of {path}")
     return spans
 
 
 MACRO_WIDTHS = {}
+MACRO_HEIGHTS = {}
 
 
 def read_lef_widths(path):
@@ -181,6 +194,7 @@ def read_lef_widths(path):
         size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", match.group(2), re.M)
         if size:
             MACRO_WIDTHS[match.group(1)] = float(size.group(1))
+            MACRO_HEIGHTS[match.group(1)] = float(size.group(2))
 
 
 if __name__ == "__main__":
