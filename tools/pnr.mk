@@ -21,7 +21,7 @@ STAGE_COMMON = flow/setup.tcl flow/config.mk $(VARIANT_CONFIG)
 FLOORPLAN_SCRIPTS = $(STAGE_COMMON) flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
   $(IO_CONSTRAINTS) $(PIN_ORDER)
 PLACE_SCRIPTS = $(STAGE_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_reports.tcl
-CTS_SCRIPTS = $(STAGE_COMMON) flow/cts.tcl flow/scan.tcl flow/scan_reorder.tcl flow/hold_leaves.tcl flow/timing_reports.tcl
+CTS_SCRIPTS = $(STAGE_COMMON) flow/cts.tcl flow/scan.tcl flow/scan_reorder.tcl flow/timing_reports.tcl
 ROUTE_SCRIPTS = $(STAGE_COMMON) flow/route.tcl flow/timing_reports.tcl
 
 # Run one stage in laypnr and keep its log beside its results
