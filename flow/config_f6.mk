@@ -50,3 +50,7 @@ export SCAN_ARRIVAL_BIN = 4
 export PDN_MACRO_STRAP_PADS = cover
 # M8 straps extended over the via pads that pdngen draws past their ends
 export PDN_M8_STRAP_ENDS = extend
+
+# Hold repair without HB1: with it, 229 of the 1,165 hold cells stood in
+# series behind another (run 021); the larger delay cells took the count to 977
+export HOLD_DELAY_CELLS = */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L

@@ -53,13 +53,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set register_mean [expr {$arrival_sum / $register_count}]
-# CTS_MACRO_AIM, if set, is the advance that the tree aims for instead of
-# the planned one, which the clock report still judges
-set macro_aim $::env(CTS_MACRO_ADVANCE)
-if {[info exists ::env(CTS_MACRO_AIM)] && $::env(CTS_MACRO_AIM) ne ""} {
-  set macro_aim $::env(CTS_MACRO_AIM)
-}
-set macro_target [expr {$register_mean - $macro_aim}]
+set macro_target [expr {$register_mean - $::env(CTS_MACRO_ADVANCE)}]
 
 # Give the arrival at a net's driver at the slow corner, or 0 at the clock port
 proc net_arrival {net} {
@@ -130,7 +124,7 @@ if {$best ne $port_net} {
 # short macro tree, as in a small die, leaves the macros well over the
 # planned advance, and the routed wires add some 5 to 10 ps to it.
 set macro_delays 0
-while {$register_mean - [macro_mean] > $macro_aim + 5 && $macro_delays < 4} {
+while {$register_mean - [macro_mean] > $::env(CTS_MACRO_ADVANCE) + 5 && $macro_delays < 4} {
   set root [$block findInst clkbuf_macro_root]
   set feed [[$root findITerm A] getNet]
   set delay [odb::dbInst_create $block $buffer_master clkbuf_macro_delay_$macro_delays]
@@ -152,11 +146,6 @@ puts [format "Macro clocks: fed from %s through %d delay buffers, mean arrival %
 step_time macro_clocks
 
 # Order the scan chains by clock leaf and arrival, where the variant asks for it
-if {[info exists ::env(CTS_HOLD_LEAVES)] && $::env(CTS_HOLD_LEAVES) eq "pairs"} {
-  source flow/hold_leaves.tcl
-  step_time hold_leaves
-}
-
 if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "clock"} {
   source flow/scan_reorder.tcl
   step_time scan_reorder
@@ -172,16 +161,7 @@ estimate_parasitics -placement
 repair_timing -setup
 step_time repair_setup
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-# HOLD_BARRED_CELLS, if set, are kept out of hold repair alone
-set hold_barred {}
-if {[info exists ::env(HOLD_BARRED_CELLS)] && $::env(HOLD_BARRED_CELLS) ne ""} {
-  set hold_barred [get_lib_cells $::env(HOLD_BARRED_CELLS)]
-  set_dont_use $hold_barred
-}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-if {[llength $hold_barred] > 0} {
-  unset_dont_use $hold_barred
-}
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 step_time repair_hold
 

@@ -20,16 +20,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-# HOLD_BARRED_CELLS, if set, are kept out of hold repair alone
-set hold_barred {}
-if {[info exists ::env(HOLD_BARRED_CELLS)] && $::env(HOLD_BARRED_CELLS) ne ""} {
-  set hold_barred [get_lib_cells $::env(HOLD_BARRED_CELLS)]
-  set_dont_use $hold_barred
-}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-if {[llength $hold_barred] > 0} {
-  unset_dont_use $hold_barred
-}
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 global_route -end_incremental
