@@ -24,10 +24,10 @@ bench:
 early: $(RESULTS_DIR)/place/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/place/$(TOP).def --out build/signoff/early$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
 
-# Whole sign-off of all four levels: A0's stages to GDS, the sign-off
+# Whole sign-off of all five levels: A0's stages to GDS, the sign-off
 # command and own checks, then B0's metal change, sign-off and own checks,
-# then the 1.0 GHz grade's and the compact derivative's stages, sign-off and
-# own checks. Ends with a verdict line for each level and fails unless all
+# then the 1.0 GHz grade's, the compact derivative's and the six-level
+# derivative's stages, sign-off and own checks. Ends with a verdict line for each level and fails unless all
 # pass. SIGNOFF_FLAGS=--release judges each level by the release bars.
 signoff:
 	bash scripts/signoff_levels.sh
@@ -40,6 +40,7 @@ release:
 	signoff run signoff/dba_sched_b0.toml --release --out build/signoff/release-dba_sched-b0 || status=1; \
 	signoff run signoff/dba_sched_g1000.toml --release --out build/signoff/release-dba_sched-g1000 || status=1; \
 	signoff run signoff/dba_sched_compact.toml --release --out build/signoff/release-dba_sched-compact || status=1; \
+	signoff run signoff/dba_sched_f6.toml --release --out build/signoff/release-dba_sched-f6 || status=1; \
 	exit $$status
 
 # A0 alone: every stage to GDS, the sign-off command, then the project's
@@ -231,7 +232,7 @@ b0-xor-metal:
 	grep -q '^PASS xor: .*M1 and above identical$$' $(XOR_BAD_DIR)/self.rpt
 	@echo "b0-xor-metal: an M2 wire and A0 against itself pass"
 
-# Hand-over of both revisions, the 1.0 GHz grade and the compact derivative:
+# Hand-over of both revisions, the 1.0 GHz grade and both derivatives:
 # each one's database, GDS and views, with the spare maps, the proofs and
 # the layer XOR, gathered in build/handover
 HANDOVER_DIR := build/handover
@@ -254,6 +255,11 @@ handover:
 	$(MAKE) compact-equiv-synth
 	$(MAKE) compact-equiv-place EQUIV_STAGE=route
 	$(MAKE) compact-pin-positions
+	$(MAKE) f6-views
+	$(MAKE) f6-spare-map SPARE_STAGE=route
+	$(MAKE) f6-equiv-synth
+	$(MAKE) f6-equiv-place EQUIV_STAGE=route
+	$(MAKE) f6-pin-positions
 	rm -rf $(HANDOVER_DIR)
 	mkdir -p $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0
 	cp $(RESULTS_DIR)/route/$(TOP).odb $(RESULTS_DIR)/route/$(TOP).def $(HANDOVER_DIR)/a0/
@@ -279,7 +285,14 @@ handover:
 	cp $(COMPACT_DIR)/synth/eq/report.json $(HANDOVER_DIR)/compact/proof_synthesis_rtl.json
 	cp $(COMPACT_DIR)/route/equiv/eq/report.json $(HANDOVER_DIR)/compact/proof_layout_synthesis.json
 	cp $(COMPACT_DIR)/pins/pin_positions.tcl $(HANDOVER_DIR)/compact/
-	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0 $(HANDOVER_DIR)/g1000 $(HANDOVER_DIR)/compact
+	mkdir -p $(HANDOVER_DIR)/f6
+	cp $(F6_DIR)/route/$(TOP).odb $(F6_DIR)/route/$(TOP).def $(HANDOVER_DIR)/f6/
+	cp $(addprefix $(F6_DIR)/views/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/f6/
+	cp $(F6_DIR)/checks/spare/spare_map_route.rpt $(HANDOVER_DIR)/f6/spare_map.rpt
+	cp $(F6_DIR)/synth/eq/report.json $(HANDOVER_DIR)/f6/proof_synthesis_rtl.json
+	cp $(F6_DIR)/route/equiv/eq/report.json $(HANDOVER_DIR)/f6/proof_layout_synthesis.json
+	cp $(F6_DIR)/pins/pin_positions.tcl $(HANDOVER_DIR)/f6/
+	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0 $(HANDOVER_DIR)/g1000 $(HANDOVER_DIR)/compact $(HANDOVER_DIR)/f6
 
 # The 1.0 GHz grade: revision B0's function, synthesized and laid out afresh
 # at a 1,000 ps core clock in A0's outline and with A0's pins. Its settings

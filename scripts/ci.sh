@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 CI_DIR=build/ci
 STEPS_DIR=$CI_DIR/steps
 ENDED_DIR=$CI_DIR/ended
-GROUPS_RUN=(a0-layout a0-checks bench-g1000 compact-b0)
+GROUPS_RUN=(a0-layout a0-checks bench-g1000 compact-b0 f6)
 
 # Progress lines go to the console on descriptor 3, the rest to the group's log
 exec 3>&1
@@ -81,7 +81,7 @@ verdict() {
   [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
-# Every group runs about 4 threads, 16 in all: the flow's NUM_CORES, the
+# Every group runs about 4 threads, 20 in all: the flow's NUM_CORES, the
 # simulators, the XOR and the proofs are pinned at 4. A0's detailed route
 # (8 threads) and the two bench builds of b0-late-check-fails (2 x 4) are
 # short peaks above that.
@@ -173,6 +173,30 @@ group_compact-b0() {
   needs
   step b0-bench make b0-sim
   step b0-late-check-fails make -j2 b0-late-bad
+}
+
+# The six-level derivative's bench and lock checks on its configuration, then
+# its synthesis and layout through placement, proofs, early check, floorplan
+# rules and pins, and the checks that must fail on A0's layouts
+group_f6() {
+  step f6-bench verdict build/ci/f6-bench.log \
+    signoff run signoff/dba_sched_f6.toml --only lock,design,bench --out build/signoff/ci-f6-bench
+  step f6-synthesis make f6-synth
+  step f6-equivalence-synthesis make f6-equiv-synth
+  step f6-placement make f6-place
+  step f6-equivalence-placement make f6-equiv-place
+  step f6-early verdict build/ci/f6-early.log \
+    signoff run signoff/dba_sched_f6.toml --early build/f6/place/dba_sched.def --out build/signoff/ci-f6-early
+  step f6-floorplan make f6-check-floorplan
+  step f6-pins make f6-check-pins
+  step f6-pins-check-fails make f6-check-pins-bad
+  step f6-feed-points bash -c 'make f6-feed-built && cmp build/f6/feed/dba_sched.feed.toml signoff/dba_sched_f6.feed.toml'
+
+  needs placement
+  step f6-floorplan-check-fails make f6-check-floorplan-bad
+
+  needs b0-layout
+  step f6-hold-cells-check-fails make f6-hold-cells-bad
 }
 
 # List every group's steps

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of revisions A0 and B0, the 1.0 GHz grade and the compact derivative
+# Sign-off of revisions A0 and B0, the 1.0 GHz grade and the compact and six-level derivatives
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,11 +10,15 @@ mkdir -p build/signoff
 
 own_passed=0
 own_failed=0
+own_pending=0
 failures=()
+pending=()
 verdicts=()
 all_passed=1
 
-# Run one own check and count it
+# Run one own check and count it. A failed check whose key (level:check)
+# has a row in signoff/pending counts as pending, and its level is not
+# signed off.
 own() {
   local name=$1
   shift
@@ -22,6 +26,11 @@ own() {
   if "$@"; then
     own_passed=$((own_passed + 1))
     echo "=== signoff: own check $name passed"
+  elif [ -n "${own_key:-}" ] && grep -q "^$own_key:${name#*-} " signoff/pending; then
+    own_pending=$((own_pending + 1))
+    pending+=("$name ($(grep "^$own_key:${name#*-} " signoff/pending | head -n 1))")
+    all_passed=0
+    echo "=== signoff: own check $name FAILED, pending"
   else
     own_failed=$((own_failed + 1))
     failures+=("$name")
@@ -118,6 +127,26 @@ else
   not_judged dba_sched-compact "the derivative's layout did not build"
 fi
 
+# The six-level derivative: B0's function at FLOP_LEVELS 6, sign-off, own checks
+own_key=dba_sched-f6
+if $make_command pin-list-built && $make_command f6-gds f6-feed-built; then
+  judge dba_sched-f6 signoff/dba_sched_f6.toml
+  own f6-pins $make_command f6-check-pins F6_PINS_DEF=build/f6/route/dba_sched.def
+  own f6-floorplan $make_command f6-check-floorplan
+  own f6-synthesis-proof $make_command f6-equiv-synth
+  own f6-layout-proof $make_command f6-equiv-place EQUIV_STAGE=route
+  own f6-scan-shift $make_command f6-scan-shift SCAN_STAGE=route
+  own f6-reset-xcheck $make_command f6-xcheck XCHECK_NETLIST=build/f6/route/dba_sched.v
+  own f6-spare-map $make_command f6-spare-map SPARE_STAGE=route
+  own f6-slvt $make_command f6-check-slvt SLVT_DEF=build/f6/route/dba_sched.def
+  own f6-keepout $make_command f6-check-keepout KEEPOUT_DEF=build/f6/route/dba_sched.def
+  own f6-clock-report $make_command f6-clock-report CLOCK_STAGE=route
+  own f6-hold-cells $make_command f6-hold-cells
+else
+  not_judged dba_sched-f6 "the six-level derivative's layout did not build"
+fi
+own_key=
+
 # Print one line for each level and the own checks
 {
   for line in "${verdicts[@]}"; do
@@ -126,6 +155,9 @@ fi
   for name in "${failures[@]}"; do
     echo "own check failed: $name"
   done
-  echo "own checks: $own_passed passed, $own_failed failed"
+  for name in "${pending[@]}"; do
+    echo "own check pending: $name"
+  done
+  echo "own checks: $own_passed passed, $own_failed failed, $own_pending pending"
 } | tee "$summary"
 [ "$all_passed" -eq 1 ]
