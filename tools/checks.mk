@@ -91,7 +91,7 @@ xcheck: $(if $(XCHECK_NETLIST),$(CELL_MODELS))
 	@echo "xcheck: $(or $(XCHECK_NETLIST),the RTL), log in $(XCHECK_DIR)/$(XCHECK_NAME).log"
 	@$(call run_bench,$(XCHECK_DIR)/$(XCHECK_NAME).log,XCHECK,--top reset_xcheck_tb \
 	  $(if $(XCHECK_NETLIST),-v $(CELL_MODELS) $(addprefix -v ,$(OWN_MODELS)) $(XCHECK_NETLIST) \
-	    $(XCHECK_CHAINS),$(OWN_MODELS) $(RTL_SOURCES)) $(XCHECK_BENCH))
+	    $(XCHECK_CHAINS),-D XCHECK_HEAP_LEVELS=$(FLOP_LEVELS) $(OWN_MODELS) $(RTL_SOURCES)) $(XCHECK_BENCH))
 	@$(call bench_passed,$(XCHECK_DIR)/$(XCHECK_NAME).log,XCHECK) \
 	  || { echo "xcheck: FAILED on $(or $(XCHECK_NETLIST),the RTL)"; exit 1; }
 	@echo "xcheck: passed on $(or $(XCHECK_NETLIST),the RTL)"
@@ -103,7 +103,7 @@ xcheck-bad:
 	@sed -f tests/cases/xcheck_reset.sed rtl/dba_map.sv > $(XCHECK_BAD_DIR)/dba_map.sv
 	@if cmp -s rtl/dba_map.sv $(XCHECK_BAD_DIR)/dba_map.sv; then \
 	  echo "xcheck-bad: tests/cases/xcheck_reset.sed changed nothing in rtl/dba_map.sv"; exit 1; fi
-	@$(call run_bench,$(XCHECK_BAD_DIR)/xcheck.log,XCHECK,--top reset_xcheck_tb $(OWN_MODELS) \
+	@$(call run_bench,$(XCHECK_BAD_DIR)/xcheck.log,XCHECK,--top reset_xcheck_tb -D XCHECK_HEAP_LEVELS=$(FLOP_LEVELS) $(OWN_MODELS) \
 	  $(filter-out rtl/dba_map.sv,$(RTL_SOURCES)) $(XCHECK_BAD_DIR)/dba_map.sv $(XCHECK_BENCH))
 	@if $(call bench_passed,$(XCHECK_BAD_DIR)/xcheck.log,XCHECK); then \
 	  echo "xcheck-bad: the check passed without map_valid's reset"; exit 1; fi
