@@ -659,3 +659,26 @@ f6-own-checks:
 # IR drop of the derivative with the bump checkerboard moved over the die
 f6-ir-phases:
 	$(MAKE) ir-phases $(F6) PHASE_DIR=build/phases/dba_sched-f6
+
+# Four-state reset check on the derivative's RTL, which also holds every
+# record of the heap's flip-flop levels to its empty value in reset. It must
+# fail on a copy that resets heap level 4's node 4 to a wrong value.
+F6_RTL_SOURCES = $(addprefix $(F6_DIR)/,$(B0_RTL))
+.PHONY: f6-xcheck-rtl f6-xcheck-heap-bad
+f6-xcheck-rtl: $(F6_RTL_STAMP)
+	$(MAKE) xcheck $(F6) RTL_SOURCES="$(F6_RTL_SOURCES)"
+
+f6-xcheck-heap-bad: $(F6_RTL_STAMP)
+	rm -rf $(F6_DIR)/xcheck_heap_bad
+	mkdir -p $(F6_DIR)/xcheck_heap_bad
+	cp -r $(F6_DIR)/rtl $(F6_DIR)/xcheck_heap_bad/
+	sed -i -f tests/cases/xcheck_heap_record.sed $(F6_DIR)/xcheck_heap_bad/rtl/dba_heap_flop_level.sv
+	if cmp -s $(F6_DIR)/rtl/dba_heap_flop_level.sv $(F6_DIR)/xcheck_heap_bad/rtl/dba_heap_flop_level.sv; then \
+	  echo "f6-xcheck-heap-bad: tests/cases/xcheck_heap_record.sed changed nothing"; exit 1; fi
+	if $(MAKE) --no-print-directory xcheck $(F6) CHECKS_DIR=$(F6_DIR)/xcheck_heap_bad \
+	    RTL_SOURCES="$(subst $(F6_DIR)/rtl/,$(F6_DIR)/xcheck_heap_bad/rtl/,$(F6_RTL_SOURCES))" \
+	    > $(F6_DIR)/xcheck_heap_bad/run.log 2>&1; then \
+	  echo "f6-xcheck-heap-bad: the check passed with a wrong reset value"; exit 1; fi
+	grep -q "^XCHECK FAIL heap level 4 node 4 record" $(F6_DIR)/xcheck_heap_bad/xcheck/rtl.log \
+	  || { grep "^XCHECK" $(F6_DIR)/xcheck_heap_bad/xcheck/rtl.log; echo "f6-xcheck-heap-bad: the run failed, but not on the record"; exit 1; }
+	echo "f6-xcheck-heap-bad: failed on heap level 4's node 4 as expected"

@@ -181,6 +181,8 @@ group_compact-b0() {
 group_f6() {
   step f6-bench verdict build/ci/f6-bench.log \
     signoff run signoff/dba_sched_f6.toml --only lock,design,bench --out build/signoff/ci-f6-bench
+  step f6-reset-xcheck make f6-xcheck-rtl
+  step f6-reset-check-fails make f6-xcheck-heap-bad
   step f6-synthesis make f6-synth
   step f6-equivalence-synthesis make f6-equiv-synth
   step f6-placement make f6-place

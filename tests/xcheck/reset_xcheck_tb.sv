@@ -97,6 +97,25 @@ module reset_xcheck_tb;
     reports++;
   endfunction
 
+  // Check the records of the heap's flip-flop levels, on the RTL only: each
+  // must hold its level's empty record once reset has reached it
+  event check_heap;
+  int heap_checks = 0;
+`ifdef XCHECK_HEAP_LEVELS
+  for (genvar level = 1; level < `XCHECK_HEAP_LEVELS; level++) begin : g_heap_level
+    for (genvar index = 0; index < 2 ** level; index++) begin : g_heap_node
+      always @(check_heap) begin
+        heap_checks++;
+        if (dut.u_heap.g_level[level].g_store.u_level.g_node[index].record
+            !== dut.u_heap.g_level[level].g_store.u_level.EMPTY_RECORD) begin
+          finding($sformatf("heap level %0d node %0d record %h, not empty after reset", level, index,
+                            dut.u_heap.g_level[level].g_store.u_level.g_node[index].record));
+        end
+      end
+    end
+  end
+`endif
+
   always @(posedge clk) clk_edges++;
   always @(posedge pclk) pclk_edges++;
 
@@ -192,6 +211,11 @@ module reset_xcheck_tb;
     @(negedge clk);
     $display("xcheck: %0d clk and %0d pclk edges in reset, %0d and %0d checks", clk_edges, pclk_edges,
              clk_checks, pclk_checks);
+    -> check_heap;
+    #0;
+`ifdef XCHECK_HEAP_LEVELS
+    $display("xcheck: %0d heap records of the flip-flop levels checked in reset", heap_checks);
+`endif
     rst_n = 1'b1;
     release_cycle = clk_edges;
     core_released = 1'b1;
