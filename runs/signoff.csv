@@ -41,6 +41,20 @@ dba_sched-compact,setup_slack_ns,0.165628
 dba_sched-compact,synth_cells,21845
 dba_sched-compact,timed_endpoints,35568
 dba_sched-compact,wire_length_um,233416
+dba_sched-f6,bench_map_cycles,533
+dba_sched-f6,cell_area_um2,3883.91
+dba_sched-f6,core_area_um2,17428.8
+dba_sched-f6,die_area_um2,18621.6
+dba_sched-f6,excepted_endpoints,372
+dba_sched-f6,exceptions,12
+dba_sched-f6,hold_slack_ns,0.006577
+dba_sched-f6,max_delays_ns,11.176
+dba_sched-f6,period_ns,1.176
+dba_sched-f6,power_mw,46.4334
+dba_sched-f6,setup_slack_ns,0.198463
+dba_sched-f6,synth_cells,18477
+dba_sched-f6,timed_endpoints,26722
+dba_sched-f6,wire_length_um,209547
 dba_sched-g1000,bench_map_cycles,531
 dba_sched-g1000,cell_area_um2,5058.15
 dba_sched-g1000,core_area_um2,24153.9

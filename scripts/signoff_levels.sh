@@ -16,9 +16,9 @@ pending=()
 verdicts=()
 all_passed=1
 
-# Run one own check and count it. A failed check whose key (level:check)
-# has a row in signoff/pending counts as pending, and its level is not
-# signed off.
+# Run one own check and count it. A failed check with a row of its own
+# (own-checks:NAME) in signoff/pending counts as pending, and its level is
+# not signed off.
 own() {
   local name=$1
   shift
@@ -26,9 +26,9 @@ own() {
   if "$@"; then
     own_passed=$((own_passed + 1))
     echo "=== signoff: own check $name passed"
-  elif [ -n "${own_key:-}" ] && grep -q "^$own_key:${name#*-} " signoff/pending; then
+  elif grep -q "^own-checks:$name " signoff/pending; then
     own_pending=$((own_pending + 1))
-    pending+=("$name ($(grep "^$own_key:${name#*-} " signoff/pending | head -n 1))")
+    pending+=("$(grep "^own-checks:$name " signoff/pending | head -n 1)")
     all_passed=0
     echo "=== signoff: own check $name FAILED, pending"
   else
@@ -128,7 +128,6 @@ else
 fi
 
 # The six-level derivative: B0's function at FLOP_LEVELS 6, sign-off, own checks
-own_key=dba_sched-f6
 if $make_command pin-list-built && $make_command f6-gds f6-feed-built; then
   judge dba_sched-f6 signoff/dba_sched_f6.toml
   own f6-pins $make_command f6-check-pins F6_PINS_DEF=build/f6/route/dba_sched.def
@@ -145,7 +144,6 @@ if $make_command pin-list-built && $make_command f6-gds f6-feed-built; then
 else
   not_judged dba_sched-f6 "the six-level derivative's layout did not build"
 fi
-own_key=
 
 # Print one line for each level and the own checks
 {
