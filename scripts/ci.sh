@@ -221,10 +221,11 @@ mkdir -p "$STEPS_DIR" "$ENDED_DIR"
 start=$SECONDS
 
 # Make the inputs that several groups share before any group starts: the B0
-# sources (every g1000-, compact- and b0- target rebuilds them when stale)
-# and the cell models of the netlist benches
+# sources (every g1000-, compact-, f6- and b0- target rebuilds them when
+# stale), the six-level derivative's sources, which its first step reads
+# without make, and the cell models of the netlist benches
 echo "ci: preparing, log in $CI_DIR/prepare.log"
-{ make b0-sources && make cell-models; } > "$CI_DIR/prepare.log" 2>&1 3>&-
+{ make b0-sources && make f6-sources && make cell-models; } > "$CI_DIR/prepare.log" 2>&1 3>&-
 prepare_status=$?
 cat "$CI_DIR/prepare.log"
 prepare_time=$((SECONDS - start))
