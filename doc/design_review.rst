@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements by readers who had no
 part in it, each working concrete cases through it. Every finding below was
 fixed in the plan or the interface document before the RTL was written. The
 plan's section on the compact derivative was reviewed in the same way before
-its layout, which gave R8 to R11. The last column names the testbench run (by
+its layout, which gave R8 to R11, and the section on the six-level
+derivative likewise gave R12 to R14. The last column names the testbench run (by
 its plusargs), the check or the layout run that covers it.
 
 .. list-table::
@@ -172,3 +173,43 @@ its plusargs), the check or the layout run that covers it.
        specification's assumption.
      - The current report of sign-off's IR check on the compact level
        (run 017).
+   * - R12
+     - The six-level derivative keeps the compact layout's intake, report
+       pins and bank interfaces in a band of 103.68 - 84 = 19.7 um (82% of
+       the compact band). The compact layout's tightest area, 90% at
+       x = 21 um above the channel between state banks 0 and 1, would then
+       reach about 110%. The 985 um\ :sup:`2` that level 6's flip-flops free
+       lies east of x = 80 um, and a 24 um band needs a die of about
+       19,890 um\ :sup:`2`, over the limit.
+     - High
+     - The north row starts east of the west edge, which opens a pocket
+       beside the report pins. At 19.44 um the mouth of the channel between
+       configuration banks 0 and 1 was the tightest area (96%). At 23.76 um,
+       with the west pins also on the pocket's edge, the tightest area is
+       87% at x = 80 um and the router ends with no violation.
+     - The congestion maps of the global routes and the detailed route's
+       violation count (run 021).
+   * - R13
+     - With the checkerboard moved in 25 um steps, the phases whose columns
+       fall at x = 25, 75 and 125 um and rows at y = 25 and 75 um leave three
+       sites of each net on a 172.4 um wide die, each carrying about 21.7 mA
+       against 15.0 mA. A uniform-sheet comparison puts the worst phase at
+       about 1.4 times the compact die's 3.13%.
+     - Medium
+     - No every-phase aim for this level. The phase study is run on it, and
+       the integration notes give the phases at which it holds 3% as a
+       placement rule, with the worst figure. The level-6 pair stays
+       together beside the flop levels, near a bump site of the sign-off
+       phase.
+     - Sign-off's IR check on the six-level derivative (run 021) and its
+       phase study (run 022).
+   * - R14
+     - Eight chains balanced at about 770 would put about 680 ``clk``
+       flip-flops on the chain of the ``pclk`` flip-flops, which would then
+       cross from one clock to the other without a lockup latch.
+     - Low
+     - Seven ``clk`` chains balanced at about 865 and the ``pclk`` chain as
+       in every level.
+     - The scan shift simulation through every chain on the routed netlist
+       (``make f6-scan-shift SCAN_STAGE=route``) and the floorplan check's
+       chain rules in CI.

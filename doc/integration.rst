@@ -6,7 +6,8 @@ What the chip needs to place, power, clock and time the eight copies of
 document; the floorplan, grid and clock plan are in the plan. Figures come
 from run 012, the release run of both revisions from an empty build on
 commit f9885ce, whose layout gave the same figures as run 005 (flow of
-commit 3bf82ae); see the runs table.
+commit 3bf82ae); see the runs table. The 1.0 GHz grade and the two
+derivatives have sections of their own at the end, with their own runs.
 
 Views
 -----
@@ -105,6 +106,13 @@ patterns, or give its own, before the drop can be taken as final. A
 block's drop adds to the chip's own, so the chip's budget for the grid
 above M9 must allow for it.
 
+The power is the sign-off command's figure for the final netlist on the
+bench's workload at the typical corner, with activity from a run without
+cell delays, so glitch power is left out. The macros' part is what the
+fakeram Liberty charges, about 2.3 mW for each macro at 850 MHz on its
+clock pin. That is at least the specification's 2.0 mW for a 256x64 macro
+and 1.0 mW for a smaller one.
+
 The die is not a multiple of the checkerboard's 100 um period, so a copy
 can see the bumps moved by (dx, dy) from the signed-off phase. Run 018
 judged every phase in 25 um steps. A0 and B0 (same layout) hold 3% on both
@@ -184,7 +192,10 @@ of the routed netlist; in run 012:
      - 91
      - inverted
 
-8,343 scan flip-flops in all; a full load takes 1,179 shift cycles.
+8,343 scan flip-flops in all; a full load takes 1,179 shift cycles. The 6
+synchronizer flip-flops stay out of scan. Shift at 10 ns on ``clk`` and
+``pclk`` is signed off and simulated on the netlists of both revisions. The
+143 clock gates take ``scan_en`` on their test enable (run 012).
 
 Spare cells
 -----------
@@ -217,7 +228,9 @@ with the database, the spare map and both proofs, in
 (``constraints/dba_sched_g1000.sdc``) are A0's with the 1,000 ps period,
 and scan ports kept at 470 ps in function.
 
-Figures of the grade are from run 015 (commit c7ae4bc):
+Figures of the grade are from run 015 (commit c7ae4bc, recorded in commit
+c5f466c). Run 016, the release run of A0, B0 and the grade from an empty
+build on a clean checkout of commit c5f466c, gave the same grade layout.
 
 .. list-table::
    :header-rows: 1
@@ -236,10 +249,12 @@ Figures of the grade are from run 015 (commit c7ae4bc):
      - VDD 1.78%, VSS 1.88% (A0: 1.55% and 2.66%)
    * - ``clk`` skew, SS
      - 17.6 ps over 8,252 registers; insertion 240.1 to 257.7 ps, mean 249.8 ps; ``pclk`` 8.4 ps over 94, mean 108.5 ps
+   * - Macro clock advance
+     - 59.7 to 71.2 ps (plan: 60 ps, within 20 ps)
    * - SLVT share
      - 1.6% of 28,540 standard cells
    * - Spare cells
-     - 1,100, 3.85% of 28,555 instances, every logic cell within 13.24 um of a cluster
+     - 1,100, 3.85% of 28,555 instances, every logic cell within 13.24 um of a cluster; 130 spare flip-flops, all on chains
    * - Scan
      - 8 chains, 8,340 scan flip-flops: chains 0 to 6 on ``clk`` (1,178 or 1,179 each; 2, 4 and 6 invert), chain 7 on ``pclk`` (91, inverting)
 
@@ -300,13 +315,16 @@ the database, the spare map, both proofs and the pin list in
 SDC, clocks and port budgets are A0's.
 
 Figures of the derivative are from run 017 (commit 857ecdc, recorded in
-commit 2d59145):
+commit 2d59145). Run 019, the release run of all four levels from an empty
+build on a clean checkout of commit 2d59145, gave the same routed layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Compact derivative
+   * - Core and utilization
+     - 172.638 x 108.0 um (height over width 0.626); 70.0% at the floorplan, 72.1% placed, 73.0% routed
    * - Setup slack at SS
      - +165.6 ps (``map_ready`` into the map's read index)
    * - Hold slack at SS and FF
@@ -320,7 +338,7 @@ commit 2d59145):
    * - SLVT share
      - 0.9% of 25,867 standard cells
    * - Spare cells
-     - 1,100, 4.25% of 25,882 instances, every logic cell within 13.13 um of a cluster
+     - 1,100, 4.25% of 25,882 instances, every logic cell within 13.13 um of a cluster; 147 spare flip-flops, all on chains
    * - Hold cells
      - 891 (A0: 4,305), 313 of them on shift paths
    * - Scan
@@ -331,6 +349,91 @@ along a chain differs from A0's; the chain lengths give the inversion as in
 A0. At other bump phases (run 018) the derivative holds 3% on both rails
 wherever the bump rows lie on the die's south edge (dy = 0 or 50 um, any
 dx), and reaches 3.02 to 3.13% on one rail at every phase with dy = 25 or
-75 um, at the level-7 heap macros on top of heap level 8. The placement
+75 um, at the level-7 heap macros on top of heap level 8. It therefore
+misses its aim of 3% at every phase by up to 0.13%. The placement
 rule is A0's: each copy's south edge on a row of bumps. With the 112.32 um
 height, two copies stacked directly on each other do not both meet it.
+
+The six-level derivative
+------------------------
+
+The derivative ``dba_sched-f6`` is revision B0's function with heap level 6
+in two ``fakeram_32x46`` macros, at 850 MHz in a die of 172.422 x 108.0 um
+(18,622 um\ :sup:`2`), 1,254 um\ :sup:`2` less than the compact derivative
+and 6,930 um\ :sup:`2` less than A0. It has its own abstract and pin
+positions. The pins keep A0's edges, layers and order along each edge, at
+new positions: ``make f6-pin-positions`` writes them as ``place_pin``
+commands, and ``make handover`` puts that list beside the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Place (um)
+   * - West
+     - 53: reports, ``frame_sync``, ``clk`` (y = 61.74), ``rst_n``
+     - M4
+     - y = 46.19 to 103.84, along the band and the pocket north of it
+   * - East
+     - 67: the allocation link
+     - M4
+     - y = 46.19 to 85.98
+   * - North
+     - 94: APB, ``pclk`` (x = 125.24), ``presetn``
+     - M5
+     - x = 116.89 to 129.18, between the burst table and heap level 6
+   * - South
+     - 18: scan, ``test_mode``
+     - M5
+     - x = 20.89 to 151.45, in the five macro channels
+
+The keep-out is the die's north-east 20 x 20 um, from (152.422, 88.0) um.
+The supply pins are the M9 straps, as in A0. ``make f6-views`` writes the
+views into ``build/f6/views/``, each corner's timing model in a session of
+its own, and ``make handover`` gathers them with the database, the spare
+map, both proofs and the pin list in ``build/handover/f6/``. The derivative
+uses A0's constraints, so its SDC, clocks and port budgets are A0's.
+
+Figures of the derivative are from run 021 (the layout of commit 1f9da31,
+recorded in commit 8a169e8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Six-level derivative
+   * - Core and utilization
+     - 168.102 x 103.68 um (height over width 0.617); 70.0% at the floorplan, 72.2% placed, 72.9% routed
+   * - Setup slack at SS
+     - +198.5 ps (``u_split.write_charge`` into state bank 3)
+   * - Hold slack at SS and FF
+     - +21.5 ps at SS, +6.6 ps at FF, beyond the 8 ps uncertainty (APB inputs into ``u_regs``)
+   * - Power, workload at TT (estimate)
+     - 46.4 mW, 41.2 mW of it in the macros (compact derivative: 41.9 mW)
+   * - Static IR drop, 50 um checkerboard, VSS at the origin
+     - VDD 1.70%, VSS 2.38%
+   * - ``clk`` skew, SS
+     - 21.1 ps over 6,055 registers; macros 53.8 to 59.9 ps ahead
+   * - SLVT share
+     - 1.1% of 22,178 standard cells
+   * - Spare cells
+     - 1,100, 4.96% of 22,195 instances, every logic cell within 13.69 um of a cluster; 180 spare flip-flops, all on chains
+   * - Hold cells
+     - 977 (aim 891), 171 of them on shift paths
+   * - Scan
+     - 8 chains: chains 0 to 6 on ``clk`` with 864 or 865 flip-flops (0, 2 and 4 as shifted in, 1, 3, 5 and 6 inverting), chain 7 on ``pclk`` with 101 (inverting)
+
+Each copy draws 4.5 mW more than a compact derivative, because the fakeram
+Liberty charges each of the two added macros about 2.4 mW whatever its
+size. The chip's power budget for eight copies grows by 36 mW against the
+compact derivative, for 10,032 um\ :sup:`2` less area.
+
+At other bump phases (run 022) the derivative holds 3% on both rails
+wherever the bump rows lie on the die's south edge (dy = 0 or 50 um, any
+dx). At every phase with dy = 25 or 75 um it exceeds 3%: up to 3.35% on VDD
+at (25, 25) and (75, 75) um, and up to 3.66% on VSS at (75, 25) and
+(25, 75) um. The placement rule is A0's and is binding for this level:
+each copy's south edge on a row of bumps. With the 108.0 um height, two
+copies stacked directly on each other do not both meet it.

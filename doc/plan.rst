@@ -360,13 +360,15 @@ same RTL (``make synth``).
      - 3,835
      - about 31,000
    * - 6
-     - 18,428
-     - 5,978
+     - 18,477
+     - 5,979
      - 79
      - 17
-     - 3,013
-     - about 26,800
+     - 3,018
+     - 25,668 routed
 
+The row for 6 is the six-level derivative's synthesis of revision B0's RTL
+(``make f6-synth``) and its routed layout without fill and decap (run 021).
 The projection adds to the synthesized cells the taps and end caps of this
 outline (about 3,650), one clock buffer for about 20 sinks, hold buffers at
 0.28 a flip-flop, repair and port buffers (about 1,700), and 1,100 spare
@@ -599,6 +601,10 @@ SLVT and faster structures where the paths need them, and with the macro
 placement below. SLVT stays on critical paths only; the budget is 32% of
 cells.
 
+The projected miss of about 64 ps did not appear. Synthesized against the
+1,000 ps clock, the logic met it with 46 ps to spare on the first layout
+(run 013), so no RTL change was needed.
+
 Scan ports keep 470 ps in function, the budget of every port that has none
 of its own, since the tester's 40% of the core period would be only 400 ps;
 in function the scan inputs reach only deselected scan pins. Shift keeps
@@ -623,7 +629,8 @@ level 8, at 26 to 40 um, between the bump rows at y = 0 and 50 um, in a
 column centred under the bumps at x = 150 um: VDD below at (150, 0), VSS
 above at (150, 50), both 20 to 25 um away along the straps. The map buffer
 next to the map's other buffer moves west of the column. The drop falls to
-about 1.8% on VDD and 1.9% on VSS. The grid itself (M9 straps 0.48 um at a
+about 1.8% on VDD and 1.9% on VSS. On the layout chosen the stack took the
+VSS drop from 3.10% to 1.88% (runs 013 and 014). The grid itself (M9 straps 0.48 um at a
 1.2 um pitch for each net, M8 over every rail and macro stripe) is already
 as dense as the spacing rules allow, so it is A0's.
 
@@ -642,6 +649,13 @@ Floorplan and clock
   already closes the clock with them.
 - Spares, chains and clock gates as A0's settings give them for the
   grade's netlist.
+
+.. figure:: layout_g1000.png
+   :alt: Routed layout of the 1.0 GHz grade
+
+   Routed layout of the 1.0 GHz grade (``make g1000-doc-image``). The
+   column of heap level 8 with the level-7 pair on top stands on the south
+   edge under the bumps at x = 150 um, with map buffer 1 east of it.
 
 The compact derivative
 ----------------------
@@ -663,7 +677,8 @@ is 1.6:1 at 70% starting utilization, not 54%, and its die is at most
 20,000 um\ :sup:`2`. The two cannot hold together with the 54% rule, since
 the 13,054 um\ :sup:`2` of cells and macros would need a core of about
 24,170 um\ :sup:`2` at 54%. The floorplan check holds the derivative to 70% (placed, up to
-80%), while A0, B0 and the grade keep 54%.
+80%), while A0, B0 and the grade keep 54%. The design review's rows R8 to
+R11 name what covers each finding on the derivative.
 
 Outline
 ~~~~~~~
@@ -733,6 +748,12 @@ access box, so it reads higher than the router's own usage, and serves to
 show where the demand lies: in the west half of the band and in the two
 channels that the state and configuration banks' pins face (x = 19 to 27 um
 and 60 to 68 um), which carry their wiring over the full height.
+
+.. figure:: layout_compact.png
+   :alt: Routed layout of the compact derivative
+
+   Routed layout of the compact derivative (``make compact-doc-image``),
+   176.958 x 112.32 um.
 
 Pins
 ~~~~
@@ -807,6 +828,12 @@ other phases. The IR phase study (run 018) moves the checkerboard over the
 die in 25 um steps and judges each rail at every phase, on the derivative
 and on A0 and the grade. The integration notes give the results.
 
+The derivative misses one aim, IR drop within 3% at every phase. It
+exceeds 3% by up to 0.13% on one rail at every phase whose bump rows lie
+25 um off the die's south edge (run 018), as A0 (up to 3.35%) and the
+grade (up to 3.26%) do. The load that drops most is the stacked pair of
+level-7 heap macros. Spreading it was not tried for release 1.2.
+
 Hold cells
 ~~~~~~~~~~
 
@@ -832,6 +859,10 @@ the flops. Hold is then repaired as in A0, with the 8 ps uncertainty and
 the 6 ps margin. The aim is at most half of A0's hold cells (2,152), with
 hold slack at least A0's at both corners.
 
+The reordered chains took the hold cells from A0's 4,305 to 891, 313 of
+them on shift paths against A0's 3,410, with hold slack of +25.8 ps at SS
+and +7.3 ps at FF (run 017).
+
 Clock and spares
 ~~~~~~~~~~~~~~~~
 
@@ -842,3 +873,253 @@ clock tree step puts one clock buffer ahead of the macro root when the
 advance exceeds the plan by more than 5 ps. The spare grid is A0's
 (clusters 21 um apart, every logic cell within 15 um of one, 1,100 spare
 cells with their spare flops on the chains), which gives 49 clusters here.
+
+The six-level derivative
+------------------------
+
+The derivative ``dba_sched-f6`` is revision B0's function with
+``FLOP_LEVELS`` = 6, the other setting that the specification accepts, at
+850 MHz for the same chip floorplan of eight copies. Heap levels 0 to 5
+stay in flip-flops, and level 6 moves into two ``fakeram_32x46`` macros
+(left children in one, right children in the other, 34 of 46 bits used, 32
+words), so the block holds 17 macros. Its RTL is B0's with the patch
+``eco/f6/rtl.patch``, which sets the top's default ``FLOP_LEVELS`` to 6 in
+a copy (``build/f6/rtl``), so that sign-off's bench, coverage, mutants and
+proofs all see 6. A0's RTL is not touched. The settings are in
+``flow/config_f6.mk``, the build in ``build/f6`` and the sign-off
+configuration in ``signoff/dba_sched_f6.toml``, with the locked limits of
+the 850 MHz block and a die of at most 19,000 um\ :sup:`2`. It keeps A0's
+constraints and A0's pin order along each edge. Every other target holds as
+for A0.
+
+Like the compact derivative it departs from the 54% rule on purpose: 1.6:1
+at 70% starting utilization, held by its floorplan check (placed, up to
+80%). The design review's rows R12 to R14 name what covers each finding.
+
+Function at six levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench ran on the derivative's RTL before any layout: all 12
+runs pass in both simulators (``make f6-sim``), and sign-off's bench check
+passes 16 of 16 items (``make f6-bench``). No fault was found, so the patch
+holds only the parameter. The map of 256 allocations takes 533 cycles at 6,
+as at 7 (run 021): each level-6 macro reads and writes in alternate cycles
+with forwarding for the write in flight, so throughput is unchanged.
+
+Outline
+~~~~~~~
+
+The floorplan sizes the core from the scan netlist at 6 (3,453.6 um\
+:sup:`2` of cells after the scan swap) and the 17 macros (8,748.7 um\
+:sup:`2`): 12,202.3 / 0.70 = 17,432 um\ :sup:`2`. At a height over width of
+0.625 the height is 103.68 um (48 steps of 2.16 um) and the width
+168.102 um, so the starting utilization is 70.0%. With the 2.16 um margin
+the die is 172.422 x 108.0 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - A0
+     - Compact
+     - Six-level
+   * - Die (um)
+     - 200.502 x 127.44
+     - 176.958 x 112.32
+     - 172.422 x 108.0
+   * - Die area (um\ :sup:`2`)
+     - 25,552
+     - 19,876
+     - 18,622
+   * - Core area (um\ :sup:`2`)
+     - 24,154
+     - 18,645
+     - 17,429
+   * - Cells after scan, macros (um\ :sup:`2`)
+     - 4,441, 8,612
+     - 4,441, 8,612
+     - 3,454, 8,749
+
+Each copy is 1,254 um\ :sup:`2` (6.3%) smaller than the compact
+derivative and 6,930 um\ :sup:`2` (27.1%) smaller than A0, 2.0% under the
+limit. A taller band between the macro rows cannot be had within it: a
+24 um band needs a 108 um core, which at 1.6:1 gives a die of about
+19,890 um\ :sup:`2`.
+
+Floorplan
+~~~~~~~~~
+
+The data flow and the south row are the compact derivative's: state banks 0
+to 3, heap level 9, map buffer 0, heap level 8 with the level-7 pair on top,
+and map buffer 1, with five channels of 6.858 um. The band between the rows
+is 19.7 um high, 82% of the compact band.
+
+- North row: the four configuration banks and the burst table start
+  23.76 um east of the core's west edge (``MACRO_NORTH_OFFSET``), which
+  opens a pocket of 23.8 x 42 um beside the report pins, and ends at
+  x = 114.9 um. Its channels lie over the state banks' backs, not over the
+  south channels.
+- Heap level 6: the pair stands against the north edge between the burst
+  table and the keep-out, 2.16 um west of it (x = 131.2 to 150.2 um), the
+  first macro in MY and the second in R0 on the two sides of one channel,
+  so that both pin edges face it and it opens south to the flop levels. Its
+  addresses come from level 4 and its read data feed level 5's compare. The
+  macro is 11.2 um tall, no multiple of the 0.048 um M4 track, so the pair
+  stands on the track below the core's edge (y = 94.608 um) to keep its
+  pins reachable.
+- West pins: with the north row off the west edge, the report pins also use
+  the pocket's stretch of the edge (``PIN_WEST_POCKET``), in A0's order.
+
+The arrangement was judged on the global routes of the clock tree stage
+(``make f6-congestion-map``, run 021), the west band first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - North row offset, west pins
+     - Tightest area
+     - Edges over the derated capacity
+     - Setup at SS after the tree
+   * - 19.44 um, band only
+     - 96% at (34.2, 62.7) um
+     - 66
+     - +161.9 ps
+   * - 23.76 um, band only
+     - 87% at (79.8, 62.7) um
+     - 14
+     - +131.3 ps
+   * - 23.76 um, band and pocket
+     - 87% at (79.8, 62.7) um
+     - 10
+     - +168.2 ps
+
+At 19.44 um the tightest area sat at the mouth of the channel between
+configuration banks 0 and 1, where its pins meet the intake's wiring in
+the band. Moved 4.3 um east, that channel lies over state bank 2, and
+spreading the report pins up the pocket's edge takes part of the intake
+out of the band. The congestion map (``doc/congestion_f6.png``) shows the
+remaining demand in the channels and in the north-east flop area under the
+level-6 pair.
+
+.. figure:: layout_f6.png
+   :alt: Routed layout of the six-level derivative
+
+   Routed layout of the six-level derivative (``make f6-doc-image``),
+   172.422 x 108.0 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Stretch (um)
+     - Least pitch (um)
+   * - West, ``rpt_*``, ``frame_sync``, ``clk``, ``rst_n``
+     - 53
+     - y = 46.19 to 103.84, the band and the pocket
+     - 0.192
+   * - East, ``map_*``
+     - 67
+     - y = 46.19 to 85.98, above map buffer 1, below the keep-out
+     - 0.576
+   * - North, ``apb_*``, ``pclk``, ``presetn``
+     - 94
+     - x = 116.89 to 129.18, between the burst table and the level-6 pair
+     - 0.096
+   * - South, ``scan_*``, ``test_mode``
+     - 18
+     - in the five channels, x = 20.89 to 151.45
+     - 0.096
+
+The pin check (``make f6-check-pins``) holds edges, order, spacing, tracks,
+the keep-out, the south macros and, for this level, the north macros.
+
+Power grid, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the compact derivative's, with the macro straps over the via
+pads at their ends. In this die an M9 strap straddles the end of the core
+M8 straps east of the level-8 column, where pdngen drew the via pad 24 nm
+past the strap's end, which left 170 M8 minimum-step markers after
+detailed routing. Those straps are extended over the pad
+(``PDN_M8_STRAP_ENDS``), which ends 186 straps and leaves no marker.
+
+The workload's power is 46.4 mW, 41.2 mW of it in the macros (run 021),
+against the compact derivative's 41.9 mW (36.3 mW). The fakeram Liberty
+charges every macro the same energy per clock, about 2.4 mW whatever its
+size, so the two 32x46 macros add 4.8 mW, while 2,237 fewer flip-flops and
+64 fewer clock gates save 0.3 mW in the logic. The derivative trades
+4.5 mW (10.8%) for 1,254 um\ :sup:`2`. By the specification's assumption of
+1.0 mW for a smaller macro the rise would be about 1.7 mW.
+
+Each 32x46 macro draws about 3.4 mA in 68 um\ :sup:`2`, the densest load
+of the die. On the checkerboard with VSS at the die's origin, cut to this
+die, each net keeps six bump sites, and the level-6 pair lies between the
+VSS site at (100, 100) and the VDD site at (150, 100). At the signed-off
+phase the drop is 1.70% on VDD (at the level-6 pair) and 2.38% on VSS (at
+heap level 8). No every-phase aim is set for this level (R13). The phase
+study (run 022) holds 3% on both rails at every phase whose bump rows lie
+on the die's south edge (dy = 0 or 50 um, any dx), and exceeds it at every
+phase with rows 25 um off that edge: worst VDD 3.35% at (25, 25) um and
+worst VSS 3.66% at (75, 25) um. The integration notes state the placement
+rule.
+
+.. figure:: ir_f6.png
+   :alt: IR drop map of the six-level derivative
+
+   Static IR drop of the six-level derivative at the signed-off phase
+   (``make ir-map``), VDD left and VSS right.
+
+Chains, clock, hold and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 6,055 ``clk`` registers and the spare flip-flops form seven ``clk``
+chains of 864 and 865, and the ``pclk`` flip-flops keep their own chain
+(101), so no chain changes clock (R14). The chains are ordered after the
+clock tree by leaf and arrival, as in the compact derivative. Skew is
+21.1 ps on ``clk`` and 8.8 ps on ``pclk``, and the 17 macros are 53.8 to
+59.9 ps ahead of the registers at SS.
+
+The aim was at most the compact derivative's 891 hold cells, with hold
+slack at least A0's at SS and FF and the same 8 ps uncertainty and 6 ps
+margin. Both aims are missed (run 021). The layout holds 977 hold cells,
+356 on data inputs, 321 at macro inputs (the two new macros add 106 inputs
+with a 50 ps hold), 171 on shift paths and 129 elsewhere. Hold slack is
++21.5 ps at SS, 1.2 ps under A0's +22.7, and +6.6 ps at FF, over A0's
++5.6. The worst hold paths are APB inputs into ``u_regs``, whose ``pclk``
+flip-flops spread along the north row's channels toward the register core,
+which gives the ``pclk`` tree 140 ps of latency against 95 ps in the
+compact derivative. Three attempts were made on the count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Hold cells
+   * - None (delay cells HB1 to HB4)
+     - 1,165
+   * - Capturing flop of a register-to-register stage moved onto its
+       launching flop's leaf (44 or 108 flops)
+     - 1,409 and 1,572
+   * - Macro tree aimed at 70 ps of advance
+     - 1,165 (the tree is already fed from the port)
+   * - Delay cells HB2 to HB4 only
+     - 977, kept
+
+Both aims stay open as rows of ``signoff/pending``.
+
+The derivative has its own spares: 1,100 cells, 4.96% of the instances,
+every logic cell within 13.69 um of a cluster, and its 180 spare
+flip-flops on the chains.
+
+Timing
+~~~~~~
+
+No new path class appears. Level 6's read, from a macro's clock-to-output
+through the forwarding multiplexer into level 5's compare and on to the
+address of the level-7 macros, is the path that level 7 had into level 6.
+Setup is +198.5 ps at SS (``u_split.write_charge`` into state bank 3's
+write data) and +358.3 ps at FF, against the aim of at least +50 ps.

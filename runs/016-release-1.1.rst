@@ -59,7 +59,8 @@ Figures
 A0's synthesized netlist and its floorplan, placement, tree and routed
 DEFs are byte-for-byte those built from the release 1.0 sources at the
 start of this work, before the flow's changes for the grade; B0's and
-A0's figures equal run 012's, and both record checks passed. The grade's
+A0's figures equal run 012's, and both record checks, which compare
+them with release 1.0's rows, passed. The grade's
 routed DEF equals run 015's.
 
 .. list-table::

@@ -20,6 +20,7 @@ which no sign-off step runs.
 ``build/handover/a0``, ``b0``, ``g1000`` and ``compact`` (database, DEF,
 GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare map and both
 proofs; the derivative's pin positions beside them).
+The lock check applied in this clone and passed on every level.
 
 The record check passed on every level, so each level's figures lie within
 2% of its rows in ``runs/signoff.csv``. Compared byte for byte with earlier

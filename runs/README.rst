@@ -182,3 +182,54 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `021 <021-f6-layout.rst>`_
+     - Six-level derivative: bench at 6, GDS, ``SIGNOFF PASS``, 977 hold cells
+     - +198.5
+     - 0
+     - +21.5 (FF +6.6)
+     - 0
+     - 0
+     - 3,883.9
+   * - `022 <022-f6-ir-phases.rst>`_
+     - IR phase study of the six-level derivative, 8 phases
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+
+Releases
+--------
+
+Each release was taken from a clean checkout of its source commit through
+the whole sign-off from an empty build, with ``--release``, and handed
+over. The date is that of the commit that added the release's record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Date
+     - Source commit
+     - Run
+     - Levels
+     - Verdicts
+   * - 1.0
+     - 2026-12-22
+     - f9885ce
+     - `012 <012-release.rst>`_
+     - A0, B0
+     - ``SIGNOFF PASS`` on A0 (29 passed) and B0 (30), own checks 13 passed, 0 failed
+   * - 1.1
+     - 2026-12-23
+     - c5f466c
+     - `016 <016-release-1.1.rst>`_
+     - A0, B0, 1.0 GHz grade
+     - ``SIGNOFF PASS`` on A0 (30 passed), B0 (31) and the grade (30), own checks 23 passed, 0 failed
+   * - 1.2
+     - 2026-12-23
+     - 2d59145
+     - `019 <019-release-1.2.rst>`_
+     - A0, B0, 1.0 GHz grade, compact derivative
+     - ``SIGNOFF PASS`` on A0 (30 passed), B0 (31), the grade (30) and the derivative (30), own checks 34 passed, 0 failed
