@@ -198,6 +198,14 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `023 <023-ci-five-groups.rst>`_
+     - CI, 67 steps in five groups, beside the release run (824 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
 
 Releases
 --------
