@@ -206,6 +206,14 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `024 <024-release-1.3.rst>`_
+     - Release 1.3, five levels with ``--release``, hand-over
+     - as 017, 021
+     - 0
+     - as 017, 021
+     - 0
+     - 0
+     - as recorded
 
 Releases
 --------
@@ -241,3 +249,9 @@ over. The date is that of the commit that added the release's record.
      - `019 <019-release-1.2.rst>`_
      - A0, B0, 1.0 GHz grade, compact derivative
      - ``SIGNOFF PASS`` on A0 (30 passed), B0 (31), the grade (30) and the derivative (30), own checks 34 passed, 0 failed
+   * - 1.3
+     - 2026-12-23
+     - 8a169e8
+     - `024 <024-release-1.3.rst>`_
+     - A0, B0, 1.0 GHz grade, compact and six-level derivatives
+     - ``SIGNOFF PASS`` on A0 (30 passed), B0 (31), the grade (30), the compact derivative (30) and the six-level derivative (30), own checks 44 passed, 0 failed, 1 pending (the six-level derivative's hold cells, so that level is not signed off)

@@ -14,7 +14,7 @@ A figure comes from its column's run unless its cell names another. B0 keeps eve
 |---|---|---|---|---|---|
 | Commit, run | `f9885ce`, 012 | `f9885ce`, 012 | `c7ae4bc`, 015 | `857ecdc`, 017 | `1f9da31`, 021 |
 | Release, commit, run | 1.0, `f9885ce`, 012 | 1.0, `f9885ce`, 012 | 1.1, `c5f466c`, 016 | 1.2, `2d59145`, 019 | 1.3, `8a169e8`, 024 |
-| `SIGNOFF PASS`, also `--release` | 29 passed, lock not applicable (012), 30 (016, 019) | 30 (012), 31 (016, 019) | 30, lock applied (016, 019) | 29 (017), 30 (019) | 29 (021), see 024; two aims open |
+| `SIGNOFF PASS`, also `--release` | 29 passed, lock not applicable (012), 30 (016, 019, 024) | 30 (012), 31 (016, 019, 024) | 30, lock applied (016, 019, 024) | 29 (017), 30 (019, 024) | 29 (021), 30 (024); not signed off, two own aims missed |
 | Core clock at SS, 0.63 V, 100 C | 1,176 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps |
 | Setup slack SS, >= 0 (35 ps, 5% OCV) | +111.9 ps | +112.4 ps | +78.9 ps | +165.6 ps | +198.5 ps |
 | Setup slack FF | +335.1 ps (016) | +334.1 ps (016) | +205.3 ps (016) | not recorded | +358.3 ps |
@@ -46,7 +46,7 @@ Each level has 1,100 spare cells. The integration notes give each level's views,
 
 Closed:
 
-- Releases 1.0 to 1.2, listed in the runs record (section "Releases"). `signoff/pending` is empty.
+- Releases 1.0 to 1.3, listed in the runs record (section "Releases"). Release 1.3 (run 024, clean checkout of `8a169e8`, `--release`): `SIGNOFF PASS` on all five levels, own checks 44 passed, 0 failed, 1 pending. A0, B0, the grade and the compact derivative are signed off, with their layouts byte-for-byte those of release 1.2. `signoff/pending` holds only the six-level derivative's two aims.
 - The specification, design review table, RTL, bench, constraints, layout flow to GDS, hand-off views and own checks.
 - B0's late-flag checks pass on its RTL and netlists and fail on faulty RTL (runs 011, 012).
 - The RTL of commit a031b57 is frozen. A change needs a reason from a report, a review or a failing test. B0's changes are patches in `eco/b0/`.
