@@ -199,7 +199,7 @@ commit it ran on.
      - not run
      - not read
    * - `023 <023-ci-five-groups.rst>`_
-     - CI, 67 steps in five groups, beside the release run (824 s)
+     - CI, 67 steps in five groups (824 s beside the release run, 796 s idle)
      - not run
      - not run
      - not run
