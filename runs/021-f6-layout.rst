@@ -19,9 +19,9 @@ Bench at six levels
    sim: verilator workload passed in 5.72 s, 163886 cycles
    ...
    sim: verilator late passed in 11.10 s, 261590 cycles
-   sim: poppy late passed in 1.68 s, 261590 cycles
 
-All 12 runs passed in each simulator, with the same cycle counts, and
+All 12 runs passed in each simulator, the four-state simulator's with the
+same cycle counts (its late run: 261590 cycles in 1.68 s), and
 ``make f6-bench`` passed sign-off's bench check, 16 of 16 items, with
 ``bench_map_cycles=533``, the figure of every level at seven levels. No
 fault was found, so the patch holds only the parameter.
