@@ -294,6 +294,43 @@ handover:
 	cp $(F6_DIR)/pins/pin_positions.tcl $(HANDOVER_DIR)/f6/
 	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0 $(HANDOVER_DIR)/g1000 $(HANDOVER_DIR)/compact $(HANDOVER_DIR)/f6
 
+# Revision C0: the RTL and bench of B0 with the patches of eco/c0, in a copy.
+# CTRL bit 2 (MIN_GRANT_OFF) switches B0's minimum grant off; the metal
+# change is made on B0's routed database.
+C0_DIR := build/c0
+C0_RTL_STAMP := $(C0_DIR)/rtl.stamp
+C0_TB_STAMP := $(C0_DIR)/tb.stamp
+C0_RTL_SOURCES = $(addprefix $(C0_DIR)/,$(B0_RTL))
+C0_SIM_SOURCES = $(sort $(wildcard models/*.sv)) $(C0_RTL_SOURCES) \
+  $(C0_DIR)/tb/dba_sched_model_pkg.sv $(C0_DIR)/tb/dba_sched_tb.sv
+C0_SIM_RUNS = $(B0_SIM_RUNS) minoff minoff_switch minoff_regs fit_small minoff_reset
+
+.PHONY: c0-sources c0-sim c0-bench
+
+c0-sources: $(C0_RTL_STAMP) $(C0_TB_STAMP)
+
+$(C0_RTL_STAMP): $(B0_RTL_STAMP) eco/c0/rtl.patch
+	rm -rf $(C0_DIR)/rtl
+	mkdir -p $(C0_DIR)
+	cp -r $(B0_DIR)/rtl $(C0_DIR)/
+	patch -s -p1 -d $(C0_DIR) < eco/c0/rtl.patch
+	touch $@
+
+$(C0_TB_STAMP): $(B0_TB_STAMP) eco/c0/tb.patch
+	rm -rf $(C0_DIR)/tb
+	mkdir -p $(C0_DIR)
+	cp -r $(B0_DIR)/tb $(C0_DIR)/
+	patch -s -p1 -d $(C0_DIR) < eco/c0/tb.patch
+	touch $@
+
+# Every bench run on the C0 sources, in both simulators
+c0-sim: $(C0_RTL_STAMP) $(C0_TB_STAMP)
+	$(MAKE) sim SIM_DIR=$(C0_DIR)/sim SIM_SOURCES="$(C0_SIM_SOURCES)" SIM_RUNS="$(C0_SIM_RUNS)"
+
+# The sign-off command's lock, design and bench checks on C0
+c0-bench: $(C0_RTL_STAMP) $(C0_TB_STAMP)
+	signoff run signoff/dba_sched_c0.toml --only lock,design,bench --out build/signoff/bench-c0
+
 # The 1.0 GHz grade: revision B0's function, synthesized and laid out afresh
 # at a 1,000 ps core clock in A0's outline and with A0's pins. Its settings
 # are in flow/config_g1000.mk and its constraints in

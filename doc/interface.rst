@@ -549,3 +549,64 @@ entry popped after the map has closed and put back. A write to ``STATUS``
 with ``apb_pstrb[1]`` set and ``apb_pwdata[8]`` = 1 clears the flag. If a
 late entry is popped in the cycle in which the clear takes effect, the flag
 stays set, so no late entry is lost.
+
+Revision C0
+-----------
+
+Revision C0 is revision B0 with a switch for the minimum grant. Everything
+else, ``ID`` and ``STATUS.LATE`` included, is as in B0.
+
+``CTRL`` bit 2
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - Bit 0 ``ENABLE``. Bit 1 ``POLL_ENABLE``. Bit 2 ``MIN_GRANT_OFF``.
+       Bits 11:8 ``POLL_SHIFT`` (values above 10 act as 10). Reset 0.
+
+``MIN_GRANT_OFF`` is written, like bits 0 and 1, by a write to ``CTRL``
+with ``apb_pstrb[0]`` set, and keeps its value on a write with
+``apb_pstrb[0]`` clear. It reads back as written. ``rst_n`` clears it;
+``presetn`` alone leaves it as it is. On A0 and B0 the bit is reserved and
+reads 0, so software tells C0 apart by writing 1 to it while ``ENABLE`` is
+clear and reading it back. ``ID`` still reads 0xDBA5_0A00.
+
+Step 5 of map building
+~~~~~~~~~~~~~~~~~~~~~~
+
+The value of ``MIN_GRANT_OFF`` is taken at the cutoff together with
+``CAPACITY`` and ``START``, and that copy decides step 5 for the whole map.
+
+- With the copy clear (the reset value), step 5 is B0's: if ``avail`` < 1,
+  or if ``request`` > ``avail`` and ``avail`` < 16, the entry is put back
+  into the heap unchanged and the map closes. ``request`` is already
+  min(``backlog``, ``credit``), so a request that fits in ``avail`` is
+  granted whole whatever its size, also when fewer than 16 words are left.
+- With the copy set, step 5 is A0's: only ``avail`` < 1 closes the map, and
+  a split may grant fewer than 16 words.
+
+Writes that meet a map
+~~~~~~~~~~~~~~~~~~~~~~
+
+The row of `Accesses that meet`_ for a write to ``CTRL`` during a frame
+covers the bit: a write that the core takes in the cycle of the cutoff, or
+later, acts from the next map; the map under construction keeps the rule
+of its cutoff. A skipped cutoff builds no map and needs no rule.
+
+Resets
+~~~~~~
+
+``rst_n`` alone clears ``MIN_GRANT_OFF`` with the other registers, so the
+first map after it follows B0's rule. ``presetn`` alone leaves the bit
+set or clear, and the core's maps go on under it. An access in the first
+cycle after either reset ends is served normally, and reads the bit as
+the reset left it.
