@@ -32,7 +32,7 @@ define run_stage
 	tail -n 1 $(RESULTS_DIR)/$(1)/runtime.txt
 endef
 
-.PHONY: floorplan place cts route eco eco-gds views layout-image doc-image grid-image check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts route eco eco-gds c0-eco c0-eco-gds views layout-image doc-image grid-image check-floorplan check-floorplan-bad \
   clock-report clock-report-bad check-slvt check-slvt-bad check-keepout check-keepout-bad gds
 
 floorplan: $(call STAGE_DB,floorplan)
@@ -56,8 +56,20 @@ $(call STAGE_DB,route): $(call STAGE_DB,cts) $(ROUTE_SCRIPTS)
 export ECO_TCL ?= eco/b0/eco.tcl
 export ECO_SPARES ?= eco/b0/spares.txt
 eco: $(call STAGE_DB,eco)
-$(call STAGE_DB,eco): $(call STAGE_DB,route) $(STAGE_COMMON) flow/eco.tcl flow/timing_reports.tcl $(ECO_TCL) $(ECO_SPARES)
+$(call STAGE_DB,eco): $(call STAGE_DB,route) $(STAGE_COMMON) flow/eco.tcl flow/eco_spares.tcl flow/timing_reports.tcl $(ECO_TCL) $(ECO_SPARES)
 	$(call run_stage,eco)
+
+# Revision C0's metal change on B0's routed database, in a folder of its own
+C0_ECO_STAGE := eco_c0
+c0-eco: $(call STAGE_DB,$(C0_ECO_STAGE))
+c0-eco-gds: $(RESULTS_DIR)/$(C0_ECO_STAGE)/$(DESIGN_NAME).gds
+$(call STAGE_DB,$(C0_ECO_STAGE)): $(call STAGE_DB,eco) $(STAGE_COMMON) flow/eco.tcl flow/eco_spares.tcl flow/timing_reports.tcl \
+  eco/c0/eco.tcl eco/c0/spares.txt
+	mkdir -p $(RESULTS_DIR)/$(C0_ECO_STAGE)
+	ECO_STAGE=$(C0_ECO_STAGE) ECO_INPUT_STAGE=eco ECO_TCL=eco/c0/eco.tcl ECO_SPARES=eco/c0/spares.txt \
+	  $(PNR) -exit flow/eco.tcl > $(RESULTS_DIR)/$(C0_ECO_STAGE)/eco.log 2>&1 \
+	  || { tail -n 40 $(RESULTS_DIR)/$(C0_ECO_STAGE)/eco.log; exit 1; }
+	tail -n 1 $(RESULTS_DIR)/$(C0_ECO_STAGE)/runtime.txt
 
 # Each stage writes its DEF with its database
 $(RESULTS_DIR)/%/$(DESIGN_NAME).def: $(RESULTS_DIR)/%/$(DESIGN_NAME).odb ;
@@ -173,7 +185,8 @@ GDS_FILE = $(RESULTS_DIR)/route/$(DESIGN_NAME).gds
 GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(GDS_FILE)
 eco-gds: $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds
-$(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds: $(RESULTS_DIR)/%/$(DESIGN_NAME).gds: \
+$(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds $(RESULTS_DIR)/$(C0_ECO_STAGE)/$(DESIGN_NAME).gds: \
+  $(RESULTS_DIR)/%/$(DESIGN_NAME).gds: \
   $(RESULTS_DIR)/%/$(DESIGN_NAME).def scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cell-gds $(GDS_CELLS) --black-box fakeram \
@@ -210,3 +223,12 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(call STAGE_DB,$(VIEW_STAGE)) flow/views.tcl
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Slack through the pins of a metal change, on its stage's database
+ECO_PATH_STAGE ?= eco_c0
+ECO_PATH_PINS ?= _26623_/A
+.PHONY: eco-paths
+eco-paths: $(call STAGE_DB,$(ECO_PATH_STAGE))
+	ECO_STAGE=$(ECO_PATH_STAGE) ECO_PATH_PINS="$(ECO_PATH_PINS)" $(PNR) -exit flow/eco_paths.tcl \
+	  > $(RESULTS_DIR)/$(ECO_PATH_STAGE)/eco_paths.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/$(ECO_PATH_STAGE)/eco_paths.log; exit 1; }
+	cat $(RESULTS_DIR)/$(ECO_PATH_STAGE)/eco_paths.rpt
