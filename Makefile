@@ -331,6 +331,53 @@ c0-sim: $(C0_RTL_STAMP) $(C0_TB_STAMP)
 c0-bench: $(C0_RTL_STAMP) $(C0_TB_STAMP)
 	signoff run signoff/dba_sched_c0.toml --only lock,design,bench --out build/signoff/bench-c0
 
+# Spare cells of the C0 gate list, on B0's routed layout that it is drawn
+# against. The check must fail on a list that takes B0's late flag and frees
+# B0's NAND2 while its load stays.
+C0_SPARE_DEF ?= $(RESULTS_DIR)/eco/$(TOP).def
+C0_SPARE_CHECK = SPARES_DEF=$(C0_SPARE_DEF) $(OPENROAD) -exit -no_init scripts/check_spares.tcl
+.PHONY: c0-spares c0-spares-bad
+c0-spares: $(C0_SPARE_DEF)
+	mkdir -p $(C0_DIR)
+	SPARES_LIST=eco/c0/spares.txt $(C0_SPARE_CHECK) > $(C0_DIR)/spares.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_spares)" $(C0_DIR)/spares.log; exit $$status
+
+c0-spares-bad: $(C0_SPARE_DEF)
+	mkdir -p $(C0_DIR)
+	if SPARES_LIST=tests/cases/c0_spares_bad.txt $(C0_SPARE_CHECK) > $(C0_DIR)/spares_bad.log 2>&1; then \
+	  echo "c0-spares-bad: the bad list passed"; exit 1; fi
+	grep -q "^FAIL gate min_off: cluster 032 holds no free SDFHx1 at index 11" $(C0_DIR)/spares_bad.log \
+	  || { tail -n 5 $(C0_DIR)/spares_bad.log; echo "c0-spares-bad: B0's flip-flop was not refused"; exit 1; }
+	grep -q "^FAIL free spare_015_00_nand2x1: _26623_/A stays on b0_short_low" $(C0_DIR)/spares_bad.log \
+	  || { tail -n 5 $(C0_DIR)/spares_bad.log; echo "c0-spares-bad: the NAND2 with a load was freed"; exit 1; }
+	echo "c0-spares-bad: failed on tests/cases/c0_spares_bad.txt as expected"
+
+# Layer XOR of C0 against A0 and against B0: no layer below M1 may differ
+C0_GDS = $(RESULTS_DIR)/eco_c0/$(TOP).gds
+C0_XOR_DIR := $(C0_DIR)/xor
+.PHONY: c0-xor
+c0-xor: $(C0_GDS)
+	mkdir -p $(C0_XOR_DIR)
+	$(XOR_RUN) $(XOR_A) $(C0_GDS) $(TOP) --report $(C0_XOR_DIR)/xor_a0_c0.rpt
+	$(XOR_RUN) $(XOR_B) $(C0_GDS) $(TOP) --report $(C0_XOR_DIR)/xor_b0_c0.rpt
+
+# Synthesis of the C0 RTL and its proof against that RTL
+C0_SYNTH_ARGS = SYNTH_DIR=$(C0_DIR)/synth SYNTH_SOURCES="$(C0_RTL_SOURCES)"
+.PHONY: c0-synth c0-equiv-synth
+c0-synth: $(C0_RTL_STAMP)
+	$(MAKE) synth $(C0_SYNTH_ARGS)
+
+c0-equiv-synth: c0-synth
+	$(MAKE) equiv-synth $(C0_SYNTH_ARGS)
+
+# The C0 layout netlist against the C0 synthesized netlist, with every spare
+# flip-flop in use named as its register
+C0_REGISTER_MAP ?= eco/c0/register_map.txt
+.PHONY: c0-equiv
+c0-equiv: c0-synth c0-eco
+	$(MAKE) equiv-place EQUIV_STAGE=eco_c0 EQUIV_DIR=$(C0_DIR)/equiv SYNTH_NETLIST=$(C0_DIR)/synth/dba_sched.v \
+	  EQUIV_RENAME=$(C0_REGISTER_MAP)
+
 # The 1.0 GHz grade: revision B0's function, synthesized and laid out afresh
 # at a 1,000 ps core clock in A0's outline and with A0's pins. Its settings
 # are in flow/config_g1000.mk and its constraints in

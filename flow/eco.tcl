@@ -1,7 +1,10 @@
 # Metal change on the routed database
 
-set flow_stage eco
-set flow_input_db $::env(RESULTS_DIR)/route/$::env(DESIGN_NAME).odb
+# ECO_STAGE and ECO_INPUT_STAGE name a later revision's folder and the
+# routed database it starts from (eco on route for B0)
+set flow_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set input_stage [expr {[info exists ::env(ECO_INPUT_STAGE)] ? $::env(ECO_INPUT_STAGE) : "route"}]
+set flow_input_db $::env(RESULTS_DIR)/$input_stage/$::env(DESIGN_NAME).odb
 source flow/setup.tcl
 
 # Time behind the built trees

@@ -82,6 +82,24 @@ proc net_driver {net} {
   return ""
 }
 
+# A spare cell is in use once an input other than its clock and scan pins
+# leaves its tie cell
+proc in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_flop $inst] && [[$iterm getMTerm] getName] in {CLK SI SE}} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {[lindex $driver 0] ne "pin" || ![is_tie [[lindex $driver 1] getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Trace a pin back through buffers, inverters and clock gates to its source
 proc source_of {iterm} {
   set net [$iterm getNet]
@@ -166,6 +184,22 @@ foreach inst [$block getInsts] {
 puts [format "%d instances counted, %d logic cells, %d spare cells in %d clusters, %d spare ties" \
   $counted [llength $logic_cells] $spare_count [dict size $clusters] [llength $spare_ties]]
 
+# A metal change (SPARE_IN_USE = 1) may use spare cells. The share then
+# counts only the cells left, and the tie rule holds for them alone.
+set allow_used [expr {[info exists ::env(SPARE_IN_USE)] && $::env(SPARE_IN_USE)}]
+set used [dict create]
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    if {[in_use $inst]} {
+      dict set used [$inst getName] $cluster
+    }
+  }
+}
+set free_count [expr {$spare_count - [dict size $used]}]
+if {$allow_used} {
+  result in-use 1 [format "%d spare cells in use, %d left" [dict size $used] $free_count]
+}
+
 # Find each cluster's centre, clock and mix
 set kinds {}
 set centres {}
@@ -195,17 +229,26 @@ dict for {cluster insts} $clusters {
   }
   set x [expr {$sum_x / double([llength $insts])}]
   set y [expr {$sum_y / double([llength $insts])}]
-  lappend centres [list $x $y]
+  set left 0
+  foreach inst $insts {
+    if {![dict exists $used [$inst getName]]} {
+      incr left
+    }
+  }
+  if {!$allow_used || $left > 0} {
+    lappend centres [list $x $y]
+  }
   set clocks [lsort -unique $clocks]
   lappend rows [list $cluster [um $x] [um $y] [expr {[llength $clocks] ? [join $clocks /] : "-"}] [llength $insts] $mix]
 }
 set kinds [lsort $kinds]
 
 # Check the share of spare cells
-set share [expr {$counted > 0 ? 100.0 * $spare_count / $counted : 0.0}]
-result share [expr {$spare_count > 0 && $share >= $::env(SPARE_SHARE_MIN_PCT)}] \
-  [format "%d spare cells of %d instances (fill, decap and tap cells left out), %.2f %% (at least %s %%)" \
-    $spare_count $counted $share $::env(SPARE_SHARE_MIN_PCT)]
+set share_count [expr {$allow_used ? $free_count : $spare_count}]
+set share [expr {$counted > 0 ? 100.0 * $share_count / $counted : 0.0}]
+result share [expr {$share_count > 0 && $share >= $::env(SPARE_SHARE_MIN_PCT)}] \
+  [format "%d %s of %d instances (fill, decap and tap cells left out), %.2f %% (at least %s %%)" \
+    $share_count [expr {$allow_used ? "spare cells left" : "spare cells"}] $counted $share $::env(SPARE_SHARE_MIN_PCT)]
 
 # Check the reach of the clusters over the logic cells
 set limit [expr {$reach * $dbu}]
@@ -292,6 +335,9 @@ dict for {cluster insts} $clusters {
       if {[is_flop $inst] && $pin in {CLK SI SE}} {
         continue
       }
+      if {$allow_used && [dict exists $used [$inst getName]]} {
+        continue
+      }
       incr inputs
       set driver [net_driver [$iterm getNet]]
       if {[lindex $driver 0] ne "pin" || ![is_tie [[lindex $driver 1] getInst]]} {
@@ -333,6 +379,12 @@ puts $out $line
 puts $out ""
 puts $out [format "spare share %.2f %% of %d instances (fill, decap and tap cells left out), %d spare ties" \
   $share $counted [llength $spare_ties]]
+if {$allow_used} {
+  puts $out [format "%d spare cells in use, %d left" [dict size $used] $free_count]
+  foreach name [lsort [dict keys $used]] {
+    puts $out "in use: $name"
+  }
+}
 puts $out [format "farthest logic cell %.2f um from a cluster centre (%s)" [um $worst] $worst_cell]
 close $out
 puts "Spare map written to $::env(SPARE_MAP_REPORT)"
