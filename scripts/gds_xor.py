@@ -2,6 +2,7 @@
 """Layer XOR of two GDS files"""
 
 import argparse
+import multiprocessing
 import os
 import re
 import resource
@@ -83,6 +84,39 @@ def flat_texts(layout, cell, index):
     return Counter((text.string, text.x, text.y) for text in texts.each())
 
 
+SHARED = None
+
+
+def xor_layer(key):
+    layouts, present, names, dbu = SHARED
+    started = time.time()
+    store = db.DeepShapeStore()
+    store.threads = 1
+    regions = {}
+    texts = {}
+    for side, (layout, cell) in layouts.items():
+        index = present[key].get(side)
+        if index is None:
+            regions[side] = db.Region()
+            texts[side] = Counter()
+        else:
+            regions[side] = db.Region(layout.begin_shapes(cell, index), store)
+            texts[side] = flat_texts(layout, cell, index)
+    difference = regions["A"] ^ regions["B"]
+
+    # Merge the difference flat, because a deep result holds one piece per cell
+    if not difference.is_empty():
+        difference.flatten()
+        difference.merge()
+    text_difference = sum(((texts["A"] - texts["B"]) + (texts["B"] - texts["A"])).values())
+    result = (regions["A"].count(), regions["B"].count(), sum(texts["A"].values()),
+              sum(texts["B"].values()), difference.count(), difference.area() * dbu * dbu, text_difference)
+    name = ", ".join(sorted(names.get(key, {"not in the map"})))
+    message = (f"gds_xor: {layer_text(key)} {name}: {difference.count()} shapes and {text_difference} texts differ"
+               f" ({time.time() - started:.1f} s)")
+    return key, result, message
+
+
 def compare(args, report):
     started = time.time()
 
@@ -115,7 +149,7 @@ def compare(args, report):
     report.append(f"A: {args.gds_a}")
     report.append(f"B: {args.gds_b}")
     report.append(f"Layer map: {args.tech}, {properties_path}")
-    report.append(f"Database unit {dbu} um, {args.threads} threads, XOR in deep mode with the differences merged flat")
+    report.append(f"Database unit {dbu} um, {args.threads} processes, XOR in deep mode with the differences merged flat")
     report.append("Shapes are counted before merging, XOR pieces after it, and texts by string and position")
 
     # Name the empty cells, whose contents the files do not hold
@@ -137,37 +171,16 @@ def compare(args, report):
     if not any(groups.get(key) == "below" for key in present):
         raise CheckError("neither file has a shape on a layer below M1")
 
-    # XOR every layer of the map or of either file
-    store = db.DeepShapeStore()
-    store.threads = args.threads
-    results = {}
-    for key in sorted(set(names) | set(present)):
-        if key not in present:
-            results[key] = None
-            continue
-        started_layer = time.time()
-        regions = {}
-        texts = {}
-        for side, (layout, cell) in layouts.items():
-            index = present[key].get(side)
-            if index is None:
-                regions[side] = db.Region()
-                texts[side] = Counter()
-            else:
-                regions[side] = db.Region(layout.begin_shapes(cell, index), store)
-                texts[side] = flat_texts(layout, cell, index)
-        difference = regions["A"] ^ regions["B"]
-
-        # Merge the difference flat, because a deep result holds one piece per cell
-        if not difference.is_empty():
-            difference.flatten()
-            difference.merge()
-        text_difference = sum(((texts["A"] - texts["B"]) + (texts["B"] - texts["A"])).values())
-        results[key] = (regions["A"].count(), regions["B"].count(), sum(texts["A"].values()),
-                        sum(texts["B"].values()), difference.count(), difference.area() * dbu * dbu, text_difference)
-        name = ", ".join(sorted(names.get(key, {"not in the map"})))
-        print(f"gds_xor: {layer_text(key)} {name}: {difference.count()} shapes and {text_difference} texts differ"
-              f" ({time.time() - started_layer:.1f} s)", flush=True)
+    # XOR every layer of the map or of either file, the layers spread over
+    # forked processes that share both layouts
+    global SHARED
+    SHARED = (layouts, present, names, dbu)
+    keys = sorted(key for key in set(names) | set(present) if key in present)
+    results = {key: None for key in set(names) | set(present)}
+    with multiprocessing.get_context("fork").Pool(max(1, args.threads)) as pool:
+        for key, result, message in pool.imap(xor_layer, keys):
+            results[key] = result
+            print(message, flush=True)
 
     # Tabulate by group
     differing = {group: [] for group, _ in GROUPS}
@@ -204,8 +217,8 @@ def compare(args, report):
             report.append(f"  {layer_text(key):8} {name:28} in {sides}")
         report.append("")
 
-    usage = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
-    report.append(f"Run time {time.time() - started:.1f} s, peak memory {usage:.0f} MB")
+    usage = max(resource.getrusage(who).ru_maxrss for who in (resource.RUSAGE_SELF, resource.RUSAGE_CHILDREN)) / 1024
+    report.append(f"Run time {time.time() - started:.1f} s, peak memory of a process {usage:.0f} MB")
 
     # Judge the layers below M1 and the markers
     problems = []
