@@ -24,9 +24,9 @@ bench:
 early: $(RESULTS_DIR)/place/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/place/$(TOP).def --out build/signoff/early$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
 
-# Whole sign-off of all five levels: A0's stages to GDS, the sign-off
-# command and own checks, then B0's metal change, sign-off and own checks,
-# then the 1.0 GHz grade's, the compact derivative's and the six-level
+# Whole sign-off of all six levels: A0's stages to GDS, the sign-off
+# command and own checks, then B0's and C0's metal changes, sign-off and own
+# checks, then the 1.0 GHz grade's, the compact derivative's and the six-level
 # derivative's stages, sign-off and own checks. Ends with a verdict line for each level and fails unless all
 # pass. SIGNOFF_FLAGS=--release judges each level by the release bars.
 signoff:
@@ -38,6 +38,7 @@ release:
 	status=0; \
 	signoff run signoff/dba_sched.toml --release --out build/signoff/release-dba_sched || status=1; \
 	signoff run signoff/dba_sched_b0.toml --release --out build/signoff/release-dba_sched-b0 || status=1; \
+	signoff run signoff/dba_sched_c0.toml --release --out build/signoff/release-dba_sched-c0 || status=1; \
 	signoff run signoff/dba_sched_g1000.toml --release --out build/signoff/release-dba_sched-g1000 || status=1; \
 	signoff run signoff/dba_sched_compact.toml --release --out build/signoff/release-dba_sched-compact || status=1; \
 	signoff run signoff/dba_sched_f6.toml --release --out build/signoff/release-dba_sched-f6 || status=1; \
@@ -232,7 +233,7 @@ b0-xor-metal:
 	grep -q '^PASS xor: .*M1 and above identical$$' $(XOR_BAD_DIR)/self.rpt
 	@echo "b0-xor-metal: an M2 wire and A0 against itself pass"
 
-# Hand-over of both revisions, the 1.0 GHz grade and both derivatives:
+# Hand-over of the three revisions, the 1.0 GHz grade and both derivatives:
 # each one's database, GDS and views, with the spare maps, the proofs and
 # the layer XOR, gathered in build/handover
 HANDOVER_DIR := build/handover
@@ -246,6 +247,9 @@ handover:
 	$(MAKE) equiv-synth
 	$(MAKE) equiv-place EQUIV_STAGE=route
 	$(MAKE) b0-equiv-synth b0-equiv b0-xor
+	$(MAKE) views VIEW_STAGE=eco_c0
+	$(MAKE) spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1
+	$(MAKE) c0-equiv-synth c0-equiv c0-xor
 	$(MAKE) g1000-views
 	$(MAKE) g1000-spare-map SPARE_STAGE=route
 	$(MAKE) g1000-equiv-synth
@@ -272,6 +276,13 @@ handover:
 	cp $(B0_DIR)/synth/eq/report.json $(HANDOVER_DIR)/b0/proof_synthesis_rtl.json
 	cp $(B0_DIR)/equiv/eq/report.json $(HANDOVER_DIR)/b0/proof_layout_synthesis.json
 	cp $(B0_DIR)/xor/xor.rpt $(HANDOVER_DIR)/b0/xor_a0_b0.rpt
+	mkdir -p $(HANDOVER_DIR)/c0
+	cp $(RESULTS_DIR)/eco_c0/$(TOP).odb $(RESULTS_DIR)/eco_c0/$(TOP).def $(HANDOVER_DIR)/c0/
+	cp $(addprefix $(RESULTS_DIR)/views_eco_c0/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/c0/
+	cp build/checks/spare/spare_map_eco_c0.rpt $(HANDOVER_DIR)/c0/spare_map.rpt
+	cp $(C0_DIR)/synth/eq/report.json $(HANDOVER_DIR)/c0/proof_synthesis_rtl.json
+	cp $(C0_DIR)/equiv/eq/report.json $(HANDOVER_DIR)/c0/proof_layout_synthesis.json
+	cp $(C0_XOR_DIR)/xor_a0_c0.rpt $(C0_XOR_DIR)/xor_b0_c0.rpt $(HANDOVER_DIR)/c0/
 	mkdir -p $(HANDOVER_DIR)/g1000
 	cp $(G1000_DIR)/route/$(TOP).odb $(G1000_DIR)/route/$(TOP).def $(HANDOVER_DIR)/g1000/
 	cp $(addprefix $(G1000_DIR)/views/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/g1000/
@@ -292,7 +303,7 @@ handover:
 	cp $(F6_DIR)/synth/eq/report.json $(HANDOVER_DIR)/f6/proof_synthesis_rtl.json
 	cp $(F6_DIR)/route/equiv/eq/report.json $(HANDOVER_DIR)/f6/proof_layout_synthesis.json
 	cp $(F6_DIR)/pins/pin_positions.tcl $(HANDOVER_DIR)/f6/
-	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0 $(HANDOVER_DIR)/g1000 $(HANDOVER_DIR)/compact $(HANDOVER_DIR)/f6
+	ls -l $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0 $(HANDOVER_DIR)/c0 $(HANDOVER_DIR)/g1000 $(HANDOVER_DIR)/compact $(HANDOVER_DIR)/f6
 
 # Revision C0: the RTL and bench of B0 with the patches of eco/c0, in a copy.
 # CTRL bit 2 (MIN_GRANT_OFF) switches B0's minimum grant off; the metal
@@ -355,11 +366,59 @@ c0-spares-bad: $(C0_SPARE_DEF)
 # Layer XOR of C0 against A0 and against B0: no layer below M1 may differ
 C0_GDS = $(RESULTS_DIR)/eco_c0/$(TOP).gds
 C0_XOR_DIR := $(C0_DIR)/xor
-.PHONY: c0-xor
-c0-xor: $(C0_GDS)
+.PHONY: c0-xor c0-xor-a0 c0-xor-b0
+c0-xor: c0-xor-a0 c0-xor-b0
+
+c0-xor-a0: $(C0_GDS)
 	mkdir -p $(C0_XOR_DIR)
-	$(XOR_RUN) $(XOR_A) $(C0_GDS) $(TOP) --report $(C0_XOR_DIR)/xor_a0_c0.rpt
-	$(XOR_RUN) $(XOR_B) $(C0_GDS) $(TOP) --report $(C0_XOR_DIR)/xor_b0_c0.rpt
+	$(XOR_RUN) $(XOR_A) $(C0_GDS) $(TOP) --report $(C0_XOR_DIR)/xor_a0_c0.rpt > $(C0_XOR_DIR)/xor_a0_c0.log 2>&1 \
+	  || { tail -n 5 $(C0_XOR_DIR)/xor_a0_c0.log; exit 1; }
+	tail -n 1 $(C0_XOR_DIR)/xor_a0_c0.log
+
+c0-xor-b0: $(C0_GDS)
+	mkdir -p $(C0_XOR_DIR)
+	$(XOR_RUN) $(XOR_B) $(C0_GDS) $(TOP) --report $(C0_XOR_DIR)/xor_b0_c0.rpt > $(C0_XOR_DIR)/xor_b0_c0.log 2>&1 \
+	  || { tail -n 5 $(C0_XOR_DIR)/xor_b0_c0.log; exit 1; }
+	tail -n 1 $(C0_XOR_DIR)/xor_b0_c0.log
+
+# Slack of the capacity loop's changed pin before (B0) and after (C0), and
+# of each new path of C0: the two flip-flops' inputs, the read-back and the
+# copy's input of the loop. Every slack must be positive.
+C0_PATH_PINS = _26623_/A spare_023_11_sdfhx1/D spare_015_11_sdfhx1/D _25435_/B2 spare_015_04_oai21x1/A2
+C0_PATH_JUDGE = awk 'FNR == 1 { next } NF != 4 { print "unread: " $$0; bad = 1; next } \
+  $$3 < 0 || $$4 < 0 { print "negative: " $$0; bad = 1 } END { exit bad }'
+.PHONY: c0-paths c0-paths-bad
+c0-paths: $(RESULTS_DIR)/eco/$(TOP).odb $(RESULTS_DIR)/eco_c0/$(TOP).odb
+	$(MAKE) eco-paths ECO_PATH_STAGE=eco ECO_PATH_PINS=_26623_/A
+	$(MAKE) eco-paths ECO_PATH_STAGE=eco_c0 ECO_PATH_PINS="$(C0_PATH_PINS)"
+	@$(C0_PATH_JUDGE) $(RESULTS_DIR)/eco/eco_paths.rpt $(RESULTS_DIR)/eco_c0/eco_paths.rpt \
+	  || { echo "c0-paths: a slack is negative or unread"; exit 1; }
+	@echo "c0-paths: every slack is positive"
+
+# The judgement must fail on a report with a negative hold slack
+c0-paths-bad:
+	@if $(C0_PATH_JUDGE) tests/cases/c0_paths_negative.rpt; then \
+	  echo "c0-paths-bad: a negative slack passed"; exit 1; fi
+	@echo "c0-paths-bad: failed on tests/cases/c0_paths_negative.rpt as expected"
+
+# The project's own C0 checks on the routed netlist
+.PHONY: c0-checks c0-signoff c0-signoff-run
+c0-checks: c0-sim c0-equiv-synth c0-equiv c0-spares c0-xor c0-paths
+	$(MAKE) scan-shift SCAN_STAGE=eco_c0
+	$(MAKE) xcheck XCHECK_NETLIST=$(RESULTS_DIR)/eco_c0/$(TOP).v
+	$(MAKE) spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1
+	$(MAKE) check-slvt SLVT_DEF=$(RESULTS_DIR)/eco_c0/$(TOP).def
+	$(MAKE) check-keepout KEEPOUT_DEF=$(RESULTS_DIR)/eco_c0/$(TOP).def
+	$(MAKE) clock-report CLOCK_STAGE=eco_c0
+
+# Whole C0 sign-off: the metal change and its GDS, the C0 sources and
+# synthesis, the sign-off command on its own configuration, then own checks
+c0-signoff: c0-eco-gds feed-built $(C0_RTL_STAMP) $(C0_TB_STAMP) c0-synth
+	$(MAKE) c0-signoff-run
+	$(MAKE) c0-checks
+
+c0-signoff-run:
+	signoff run signoff/dba_sched_c0.toml --out build/signoff/dba_sched-c0
 
 # Synthesis of the C0 RTL and its proof against that RTL
 C0_SYNTH_ARGS = SYNTH_DIR=$(C0_DIR)/synth SYNTH_SOURCES="$(C0_RTL_SOURCES)"

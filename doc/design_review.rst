@@ -6,8 +6,9 @@ part in it, each working concrete cases through it. Every finding below was
 fixed in the plan or the interface document before the RTL was written. The
 plan's section on the compact derivative was reviewed in the same way before
 its layout, which gave R8 to R11, and the section on the six-level
-derivative likewise gave R12 to R14. The last column names the testbench run (by
-its plusargs), the check or the layout run that covers it.
+derivative likewise gave R12 to R14, and the section on revision C0 gave R15
+to R17. The last column names the testbench run (by its plusargs), the
+check or the layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,45 @@ its plusargs), the check or the layout run that covers it.
      - The scan shift simulation through every chain on the routed netlist
        (``make f6-scan-shift SCAN_STAGE=route``) and the floorplan check's
        chain rules in CI.
+   * - R15
+     - Written as a field of ``CTRL``'s register group, ``MIN_GRANT_OFF``
+       and its copy at the cutoff would be flip-flops on the gated clock of
+       ``u_gate_config`` or of the splitter, with the data straight on D,
+       while the spare flip-flops stand on ungated ``clk`` leaves and hold
+       their value through spare gates. The layout proof would fail on each
+       register's clock and next state.
+     - Medium
+     - ``eco/c0/rtl.patch`` writes both bits on the ungated ``clk``, with
+       the write and the cutoff load as explicit hold multiplexers, a reset
+       on the register bit alone, and the reason beside them.
+     - Both C0 proofs (``make c0-equiv-synth``, ``make c0-equiv``), and
+       ``make c0-gated-bad``, which proves a copy of the RTL with the bit
+       behind ``u_gate_config`` against C0's layout netlist and must fail.
+   * - R16
+     - C0 starts from B0's routed database, where ``STATUS.LATE`` is a spare
+       flip-flop under its spare name. A copy of the layout netlist that
+       renames only C0's two spare flip-flops leaves the late flag without
+       a match, and the proof fails at the ``STATUS`` read data.
+     - Medium
+     - ``eco/c0/register_map.txt`` names every spare flip-flop in use, B0's
+       and C0's, as its synthesized register in the copy that is proved.
+     - ``make c0-equiv``, and ``make c0-rename-bad``, which proves a copy
+       renamed without the late flag and must fail.
+   * - R17
+     - A new ``ID`` of 0xDBA5_0C00 would stop a B0 driver that accepts the
+       block on 0xDBA5_0A00 alone, which defeats the negative sense of the
+       new bit.
+     - Medium
+     - ``ID`` stays as released. Software tells C0 apart by writing
+       ``MIN_GRANT_OFF`` while ``ENABLE`` is clear and reading it back; on
+       A0 and B0 the bit reads 0.
+     - C0's bench run ``+test=minoff_regs`` (reset value, read-back, byte
+       strobe, other ``CTRL`` fields, ``ID``).
+
+One finding of the C0 reading was checked and is not a fault. The reader
+held that C0's default rule refuses a whole request of 4 words with 12
+words left. B0's step 5 applies the minimum only when ``request`` >
+``avail``, with ``request`` already min(``backlog``, ``credit``), and B0's
+gates use the subtractor's borrow for that test, so a request that fits is
+granted. The plan and the interface state step 5 in full, and C0's bench
+run ``+test=fit_small`` grants such a request with the bit clear.

@@ -335,6 +335,65 @@ GDS. ``signoff/dba_sched_b0.toml`` signs B0 off against the same limits,
 with a ``[frozen]`` table on the A0 layout and goals of no added, removed,
 resized or moved cell.
 
+Revision C0
+-----------
+
+Revision C0 adds a switch for B0's minimum grant, in metal only on the
+spare cells that B0 left, so that one stepping serves whether or not the
+rule is kept. ``CTRL`` bit 2 (``MIN_GRANT_OFF``) turns the minimum off; the
+bit is negative so that software written for B0 keeps B0's rule, and ``ID``
+stays as released (see the interface, section "Revision C0"). The RTL
+change is ``eco/c0/rtl.patch`` and the bench change ``eco/c0/tb.patch``,
+both on B0's copies; ``make c0-sources`` applies them in ``build/c0``.
+
+Both new registers stand on the ungated ``clk``: the bit itself, with its
+write as a hold multiplexer and a reset by ``rst_n``, and its copy at the
+cutoff, loaded with ``CAPACITY`` and ``START`` and without a reset. A metal
+change can reach only spare flip-flops on ``clk`` leaves. Written as a
+field of ``CTRL``'s group, the bit would sit behind ``u_gate_config`` and
+the layout proof would fail.
+
+The gate list (``eco/c0/gates.rst``) is drawn against B0's routed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spare cells
+     - Clusters
+   * - Register bit, its next state and the read-back at bit 2
+     - 6, 1 flip-flop
+     - 023 (beside the ``CTRL`` flops), 024
+   * - Copy at the cutoff and its multiplexer
+     - 2, 1 flip-flop
+     - 014, 015
+   * - OAI21 in place of B0's NAND2 at the capacity loop, with the inverter of the copy
+     - 2
+     - 015
+
+The 10 cells are within the respin's 30. B0's NAND2 goes back to its tie
+net, so B0 and C0 together use 36 of the 1,100 spare cells and leave
+1,064. The change is a script on B0's routed database (``make c0-eco``,
+``eco/c0/eco.tcl`` with ``eco/c0/spares.txt``) through the same ECO stage,
+which writes its own folder and routes only the changed nets again.
+
+B0's change left +151.9 ps at SS on the capacity loop's changed pin
+(``_26623_/A``). The switch replaces the NAND2 by an OAI21 whose third
+input is static through a map, so the loop's slack stays about the same.
+The bit to its copy and the copy to the loop are ordinary ``clk`` paths
+with nearly a period, and the read-back of bit 2 joins the register read
+data ahead of the crossing's held word. The figures are in the README and
+come from ``make c0-paths`` on the ECO stage's extracted parasitics.
+
+C0 is proved in B0's two steps: its synthesized netlist against the C0 RTL
+(``make c0-equiv-synth``), and its layout netlist against that synthesized
+netlist (``make c0-equiv``), with every spare flip-flop in use, B0's late
+flag included, named as its synthesized register in the copy that is
+proved (``eco/c0/register_map.txt``). ``make c0-xor`` compares every layer
+below M1 of the C0 GDS with A0's and with B0's. ``signoff/dba_sched_c0.toml``
+signs C0 off against A0's targets, with a ``[frozen]`` table on the A0
+layout and B0's goals of no added, removed, resized or moved cell.
+
 Size
 ----
 

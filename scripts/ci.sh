@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 CI_DIR=build/ci
 STEPS_DIR=$CI_DIR/steps
 ENDED_DIR=$CI_DIR/ended
-GROUPS_RUN=(a0-layout a0-checks bench-g1000 compact-b0 f6)
+GROUPS_RUN=(a0-layout a0-checks bench-g1000 compact-b0 f6 c0)
 
 # Progress lines go to the console on descriptor 3, the rest to the group's log
 exec 3>&1
@@ -81,10 +81,11 @@ verdict() {
   [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
-# Every group runs about 4 threads, 20 in all: the flow's NUM_CORES, the
+# Every group runs about 4 threads, 24 in all: the flow's NUM_CORES, the
 # simulators, the XOR and the proofs are pinned at 4. A0's detailed route
-# (8 threads) and the two bench builds of b0-late-check-fails (2 x 4) are
-# short peaks above that.
+# (8 threads), the two bench builds of b0-late-check-fails and of
+# c0-bench-check-fails (2 x 4) are short peaks above that. The XOR keeps
+# about one core busy, so C0's two run side by side.
 
 # A0's layout to the XOR of both revisions, the longest chain
 group_a0-layout() {
@@ -201,6 +202,29 @@ group_f6() {
   step f6-hold-cells-check-fails make f6-hold-cells-bad
 }
 
+# Revision C0's bench and lock checks on its configuration, its synthesis
+# and proof, then its metal change on B0's layout, both XORs side by side,
+# the layout proof, the spare list, the changed paths and the netlist benches
+group_c0() {
+  step c0-bench verdict build/ci/c0-bench.log \
+    signoff run signoff/dba_sched_c0.toml --only lock,design,bench --out build/signoff/ci-c0-bench
+  step c0-bench-check-fails make -j2 c0-bench-bad
+  step c0-synthesis make c0-synth
+  step c0-synthesis-proof make c0-equiv-synth
+  step c0-paths-check-fails make c0-paths-bad
+
+  needs b0-layout
+  step c0-layout make c0-eco-gds
+  step c0-xor make -j2 c0-xor
+  step c0-layout-proof make c0-equiv
+  step c0-spares make c0-spares
+  step c0-spares-check-fails make c0-spares-bad
+  step c0-paths make c0-paths
+  step c0-scan-shift make scan-shift SCAN_STAGE=eco_c0
+  step c0-reset-xcheck make xcheck XCHECK_NETLIST=build/dba_sched/eco_c0/dba_sched.v
+  step c0-spare-map make spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1
+}
+
 # List every group's steps
 declare -A owner
 all_steps=()
@@ -221,11 +245,11 @@ mkdir -p "$STEPS_DIR" "$ENDED_DIR"
 start=$SECONDS
 
 # Make the inputs that several groups share before any group starts: the B0
-# sources (every g1000-, compact-, f6- and b0- target rebuilds them when
-# stale), the six-level derivative's sources, which its first step reads
-# without make, and the cell models of the netlist benches
+# sources (every g1000-, compact-, f6-, c0- and b0- target rebuilds them
+# when stale), the six-level derivative's and C0's sources, which their
+# first steps read without make, and the cell models of the netlist benches
 echo "ci: preparing, log in $CI_DIR/prepare.log"
-{ make b0-sources && make f6-sources && make cell-models; } > "$CI_DIR/prepare.log" 2>&1 3>&-
+{ make b0-sources && make f6-sources && make c0-sources && make cell-models; } > "$CI_DIR/prepare.log" 2>&1 3>&-
 prepare_status=$?
 cat "$CI_DIR/prepare.log"
 prepare_time=$((SECONDS - start))

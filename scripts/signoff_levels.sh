@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of revisions A0 and B0, the 1.0 GHz grade and the compact and six-level derivatives
+# Sign-off of revisions A0, B0 and C0, the 1.0 GHz grade and the compact and six-level derivatives
 
 set -u
 cd "$(dirname "$0")/.."
@@ -90,6 +90,25 @@ if $make_command eco-gds b0-sources b0-synth; then
   own b0-reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/eco/dba_sched.v
 else
   not_judged dba_sched-b0 "the B0 metal change did not build"
+fi
+
+# Revision C0: the metal change on B0's routed database, sign-off, own checks
+if $make_command c0-eco-gds c0-sources c0-synth; then
+  judge dba_sched-c0 signoff/dba_sched_c0.toml
+  own c0-bench $make_command c0-sim
+  own c0-synthesis-proof $make_command c0-equiv-synth
+  own c0-layout-proof $make_command c0-equiv
+  own c0-spares $make_command c0-spares
+  own c0-xor $make_command -j2 c0-xor
+  own c0-paths $make_command c0-paths
+  own c0-scan-shift $make_command scan-shift SCAN_STAGE=eco_c0
+  own c0-reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/eco_c0/dba_sched.v
+  own c0-spare-map $make_command spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1
+  own c0-slvt $make_command check-slvt SLVT_DEF=build/dba_sched/eco_c0/dba_sched.def
+  own c0-keepout $make_command check-keepout KEEPOUT_DEF=build/dba_sched/eco_c0/dba_sched.def
+  own c0-clock-report $make_command clock-report CLOCK_STAGE=eco_c0
+else
+  not_judged dba_sched-c0 "the C0 metal change did not build"
 fi
 
 # The 1.0 GHz grade: B0's function laid out afresh, sign-off, own checks
