@@ -28,3 +28,15 @@ equiv-place: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml.in $(EQUIV_RENAM
 	@echo "equiv: proving $(EQUIV_NETLIST) against $(SYNTH_NETLIST), log in $(EQUIV_DIR)/eq/eqcheck.log"
 	@cd "$$(readlink -f $(EQUIV_DIR))" && { eqcheck --config eq/job.yaml > eq/run.log 2>&1; status=$$?; \
 	  grep "Verdict" eq/run.log || tail -n 20 eq/run.log; exit $$status; }
+
+# The proof must not pass on a faulty input: the same run with the search
+# for a relation between the registers cut to EQUIV_BAD_SEARCH_S seconds,
+# where any verdict but EQUIVALENT (exit 0) counts as the expected failure
+EQUIV_BAD_SEARCH_S ?= 120
+.PHONY: equiv-place-bad
+equiv-place-bad:
+	@if EQCHECK_SEARCH_S=$(EQUIV_BAD_SEARCH_S) $(MAKE) --no-print-directory equiv-place; then \
+	  echo "equiv-place-bad: the proof passed on the faulty input"; exit 1; fi
+	@grep -q "Verdict: " $(EQUIV_DIR)/eq/run.log && ! grep -q "Verdict: EQUIVALENT" $(EQUIV_DIR)/eq/run.log \
+	  || { echo "equiv-place-bad: the proof ended without a verdict"; exit 1; }
+	@echo "equiv-place-bad: the proof did not pass on the faulty input, as expected"

@@ -51,3 +51,30 @@ equiv-synth: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 	@echo "eqcheck: proving $(SYNTH_NETLIST), log in $(SYNTH_DIR)/eq/eqcheck.log"
 	@cd "$$(readlink -f $(SYNTH_DIR))" && { eqcheck --config eq/job.yaml > eq/run.log 2>&1; status=$$?; \
 	  grep "Verdict" eq/run.log || tail -n 20 eq/run.log; exit $$status; }
+
+# The proof must not pass against a faulty copy of the RTL: the synthesized
+# netlist against EQUIV_BAD_SOURCES, in EQUIV_BAD_DIR. The search for a
+# relation between the registers gets EQUIV_BAD_SEARCH_S seconds, and any
+# verdict but EQUIVALENT (exit 0) counts as the expected failure.
+EQUIV_BAD_SEARCH_S ?= 120
+EQUIV_BAD_DIR ?= $(SYNTH_DIR)/bad
+EQUIV_BAD_SOURCES ?=
+.PHONY: equiv-synth-bad
+equiv-synth-bad: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
+	@[ -n "$(EQUIV_BAD_SOURCES)" ] || { echo "equiv-synth-bad: EQUIV_BAD_SOURCES is empty"; exit 1; }
+	@rm -rf $(EQUIV_BAD_DIR)
+	@mkdir -p $(EQUIV_BAD_DIR)/eq
+	@gatesyn ref --top dba_sched $(addprefix --lib ,$(SYNTH_LIBERTY)) -G $$(cat $(SYNTH_DIR)/settings) \
+	  -o $(EQUIV_BAD_DIR)/eq/ref.v --findings $(EQUIV_BAD_DIR)/eq/ref.findings $(EQUIV_BAD_SOURCES) > $(EQUIV_BAD_DIR)/eq/ref.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_BAD_DIR)/eq/ref.log; exit 1; }
+	@cp $(SYNTH_NETLIST) $(EQUIV_BAD_DIR)/eq/dba_sched.v
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_BAD_DIR)/eq/stages
+	@sed -e "s|@LIBERTY@|$$(for lib in $(SYNTH_LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done | sed 's/, $$//')|" \
+	  tools/eqcheck.yaml.in > $(EQUIV_BAD_DIR)/eq/job.yaml
+	@echo "eqcheck: proving $(SYNTH_NETLIST) against a faulty RTL, log in $(EQUIV_BAD_DIR)/eq/eqcheck.log"
+	@cd "$$(readlink -f $(EQUIV_BAD_DIR))" && { EQCHECK_SEARCH_S=$(EQUIV_BAD_SEARCH_S) eqcheck --config eq/job.yaml > eq/run.log 2>&1; \
+	  status=$$?; grep "Verdict" eq/run.log || tail -n 20 eq/run.log; \
+	  if [ $$status -eq 0 ] || grep -q "Verdict: EQUIVALENT" eq/run.log; then \
+	    echo "equiv-synth-bad: the proof passed against the faulty RTL"; exit 1; fi; \
+	  grep -q "Verdict: " eq/run.log || { echo "equiv-synth-bad: no verdict"; exit 1; }; }
+	@echo "equiv-synth-bad: the proof did not pass against the faulty RTL, as expected"
