@@ -342,6 +342,25 @@ c0-sim: $(C0_RTL_STAMP) $(C0_TB_STAMP)
 c0-bench: $(C0_RTL_STAMP) $(C0_TB_STAMP)
 	signoff run signoff/dba_sched_c0.toml --only lock,design,bench --out build/signoff/bench-c0
 
+# The proofs must not pass on faulty inputs: C0's synthesized netlist
+# against a copy of the RTL that writes MIN_GRANT_OFF behind u_gate_config,
+# and C0's layout netlist with the late flag's name left out of the rename
+C0_GATED_DIR := $(C0_DIR)/gated_bad
+.PHONY: c0-gated-bad c0-rename-bad
+c0-gated-bad: $(C0_RTL_STAMP) c0-synth
+	rm -rf $(C0_GATED_DIR)
+	mkdir -p $(C0_GATED_DIR)
+	cp -r $(C0_DIR)/rtl $(C0_GATED_DIR)/
+	sed -i -f tests/cases/c0_gated_bit.sed $(C0_GATED_DIR)/rtl/dba_regs_core.sv
+	if cmp -s $(C0_DIR)/rtl/dba_regs_core.sv $(C0_GATED_DIR)/rtl/dba_regs_core.sv; then \
+	  echo "c0-gated-bad: tests/cases/c0_gated_bit.sed changed nothing"; exit 1; fi
+	$(MAKE) equiv-synth-bad $(C0_SYNTH_ARGS) EQUIV_BAD_DIR=$(C0_GATED_DIR)/proof \
+	  EQUIV_BAD_SOURCES="$(subst $(C0_DIR)/rtl/,$(C0_GATED_DIR)/rtl/,$(C0_RTL_SOURCES))"
+
+c0-rename-bad: c0-synth c0-eco
+	$(MAKE) equiv-place-bad EQUIV_STAGE=eco_c0 EQUIV_DIR=$(C0_DIR)/rename_bad SYNTH_NETLIST=$(C0_DIR)/synth/dba_sched.v \
+	  EQUIV_RENAME=tests/cases/c0_register_map_no_late.txt
+
 # Spare cells of the C0 gate list, on B0's routed layout that it is drawn
 # against. The check must fail on a list that takes B0's late flag and frees
 # B0's NAND2 while its load stays.

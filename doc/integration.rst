@@ -208,6 +208,40 @@ checks these rules and writes the map of the spare clusters, each with its
 place, clock and cell mix, to
 ``build/checks/spare/spare_map_route.rpt``.
 
+Revision C0
+-----------
+
+Revision C0 drops into the place of A0 and B0: it changes metal only on
+B0's routed database, so its outline, pins, placement, clock tree and
+abstract are A0's. The one change that software sees is ``CTRL`` bit 2,
+``MIN_GRANT_OFF``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Step 5 of map building
+   * - 0 (reset, and what software written for B0 leaves)
+     - B0's: a split under 16 words puts the entry back and closes the map
+   * - 1
+     - A0's: only ``avail`` < 1 closes the map
+
+The splitter takes the bit at the cutoff with ``CAPACITY`` and ``START``.
+``rst_n`` clears it and ``presetn`` alone keeps it. ``ID`` reads
+0xDBA5_0A00 on A0, B0 and C0. To tell C0 apart, software writes 1 to
+``MIN_GRANT_OFF`` while ``ENABLE`` is clear and reads it back: C0 returns 1,
+and A0 and B0, where the bit is reserved, return 0. The interface gives the
+full description (section "Revision C0").
+
+``make views VIEW_STAGE=eco_c0`` writes C0's views into
+``build/dba_sched/views_eco_c0/``, the timing model of each corner in a
+session of its own, and ``make handover`` gathers them in
+``build/handover/c0/`` with the database, the GDS, the spare map of the
+cells left, both proofs and the layer XOR against A0 and B0. The LEF, SDC,
+clocks and port budgets are A0's. The spare map lists the 36 spare cells in
+use by B0 and C0, and a later respin should draw its list against C0's
+routed netlist and that map.
+
 The 1.0 GHz grade
 -----------------
 

@@ -583,7 +583,7 @@ clear and reading it back. ``ID`` still reads 0xDBA5_0A00.
 Step 5 of map building
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The value of ``MIN_GRANT_OFF`` is taken at the cutoff together with
+The splitter copies ``MIN_GRANT_OFF`` when it starts a map, together with
 ``CAPACITY`` and ``START``, and that copy decides step 5 for the whole map.
 
 - With the copy clear (the reset value), step 5 is B0's: if ``avail`` < 1,
@@ -597,10 +597,16 @@ The value of ``MIN_GRANT_OFF`` is taken at the cutoff together with
 Writes that meet a map
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The row of `Accesses that meet`_ for a write to ``CTRL`` during a frame
-covers the bit: a write that the core takes in the cycle of the cutoff, or
-later, acts from the next map; the map under construction keeps the rule
-of its cutoff. A skipped cutoff builds no map and needs no rule.
+The splitter starts a map, and reads ``CAPACITY``, ``START`` and
+``MIN_GRANT_OFF``, two ``clk`` edges after the cutoff edge, or later while a
+report accepted before the cutoff is still being processed. ``ENABLE`` is
+read at the cutoff edge itself. A write to one of the three registers that
+the core makes at the cutoff edge or at the next edge therefore acts on the
+map of that cutoff, and a write made at the edge that starts the map, or
+later, acts from the next map. The three are read at the same edge, so a
+map never takes one of them from a write and the others from before it,
+and the map under construction keeps its rule to the end. A skipped cutoff
+starts no map and needs no rule.
 
 Resets
 ~~~~~~
