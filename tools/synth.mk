@@ -53,10 +53,11 @@ equiv-synth: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 	  grep "Verdict" eq/run.log || tail -n 20 eq/run.log; exit $$status; }
 
 # The proof must not pass against a faulty copy of the RTL: the synthesized
-# netlist against EQUIV_BAD_SOURCES, in EQUIV_BAD_DIR. The search for a
-# relation between the registers gets EQUIV_BAD_SEARCH_S seconds, and any
-# verdict but EQUIVALENT (exit 0) counts as the expected failure.
+# netlist against EQUIV_BAD_SOURCES, in EQUIV_BAD_DIR. The run gets
+# EQUIV_BAD_BUDGET_S seconds in all, and any verdict but EQUIVALENT (exit 0)
+# counts as the expected failure.
 EQUIV_BAD_SEARCH_S ?= 120
+EQUIV_BAD_BUDGET_S ?= 300
 EQUIV_BAD_DIR ?= $(SYNTH_DIR)/bad
 EQUIV_BAD_SOURCES ?=
 .PHONY: equiv-synth-bad
@@ -70,7 +71,8 @@ equiv-synth-bad: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 	@cp $(SYNTH_NETLIST) $(EQUIV_BAD_DIR)/eq/dba_sched.v
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_BAD_DIR)/eq/stages
 	@sed -e "s|@LIBERTY@|$$(for lib in $(SYNTH_LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done | sed 's/, $$//')|" \
-	  tools/eqcheck.yaml.in > $(EQUIV_BAD_DIR)/eq/job.yaml
+	  -e "s|^budget_wall_s: .*|budget_wall_s: $(EQUIV_BAD_BUDGET_S)|" tools/eqcheck.yaml.in > $(EQUIV_BAD_DIR)/eq/job.yaml
+	@grep -q "^budget_wall_s: $(EQUIV_BAD_BUDGET_S)$$" $(EQUIV_BAD_DIR)/eq/job.yaml || { echo "equiv-synth-bad: budget not set"; exit 1; }
 	@echo "eqcheck: proving $(SYNTH_NETLIST) against a faulty RTL, log in $(EQUIV_BAD_DIR)/eq/eqcheck.log"
 	@cd "$$(readlink -f $(EQUIV_BAD_DIR))" && { EQCHECK_SEARCH_S=$(EQUIV_BAD_SEARCH_S) eqcheck --config eq/job.yaml > eq/run.log 2>&1; \
 	  status=$$?; grep "Verdict" eq/run.log || tail -n 20 eq/run.log; \
