@@ -439,6 +439,35 @@ c0-signoff: c0-eco-gds feed-built $(C0_RTL_STAMP) $(C0_TB_STAMP) c0-synth
 c0-signoff-run:
 	signoff run signoff/dba_sched_c0.toml --out build/signoff/dba_sched-c0
 
+# C0's directed checks must fail on faulty copies of the C0 RTL: the splitter
+# reading the register bit instead of its copy, the bit written without its
+# strobe, and the minimum grant always off
+C0_BENCH_BAD_CASES := copy_live strobe always_off
+C0_BENCH_BAD_RUN_copy_live := minoff_switch
+C0_BENCH_BAD_EXPECT_copy_live := MIN_GRANT_OFF clear at the cutoff and set during the map, expected the entry put back
+C0_BENCH_BAD_RUN_strobe := minoff_regs
+C0_BENCH_BAD_EXPECT_strobe := CTRL.MIN_GRANT_OFF after a write of 0 with apb_pstrb.0. clear
+C0_BENCH_BAD_RUN_always_off := fit_small
+C0_BENCH_BAD_EXPECT_always_off := MIN_GRANT_OFF clear at the cutoff, expected the entry put back
+.PHONY: c0-bench-bad $(addprefix c0-bench-bad-,$(C0_BENCH_BAD_CASES))
+
+c0-bench-bad: $(addprefix c0-bench-bad-,$(C0_BENCH_BAD_CASES))
+
+$(addprefix c0-bench-bad-,$(C0_BENCH_BAD_CASES)): c0-bench-bad-%: $(C0_RTL_STAMP) $(C0_TB_STAMP)
+	@rm -rf $(C0_DIR)/bench_bad/$*
+	@mkdir -p $(C0_DIR)/bench_bad/$*
+	@cp -r $(C0_DIR)/rtl $(C0_DIR)/bench_bad/$*/
+	@for f in $(C0_DIR)/bench_bad/$*/rtl/*.sv; do sed -i -f tests/cases/c0_$*.sed $$f; done
+	@if diff -r -q $(C0_DIR)/rtl $(C0_DIR)/bench_bad/$*/rtl > /dev/null; then \
+	  echo "c0-bench-bad-$*: tests/cases/c0_$*.sed changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory sim-verilator-$(C0_BENCH_BAD_RUN_$*) SIM_DIR=$(C0_DIR)/bench_bad/$*/sim \
+	    SIM_RUNS=$(C0_BENCH_BAD_RUN_$*) SIM_SOURCES="$(subst $(C0_DIR)/rtl/,$(C0_DIR)/bench_bad/$*/rtl/,$(C0_SIM_SOURCES))"; then \
+	  echo "c0-bench-bad-$*: the $(C0_BENCH_BAD_RUN_$*) run passed on the faulty RTL"; exit 1; fi
+	@grep -q "^BENCH FAIL.*$(C0_BENCH_BAD_EXPECT_$*)" $(C0_DIR)/bench_bad/$*/sim/verilator/$(C0_BENCH_BAD_RUN_$*).log \
+	  || { grep "^BENCH" $(C0_DIR)/bench_bad/$*/sim/verilator/$(C0_BENCH_BAD_RUN_$*).log; \
+	       echo "c0-bench-bad-$*: the run failed, but not on '$(C0_BENCH_BAD_EXPECT_$*)'"; exit 1; }
+	@echo "c0-bench-bad-$*: the $(C0_BENCH_BAD_RUN_$*) run failed on '$(C0_BENCH_BAD_EXPECT_$*)' as expected"
+
 # Synthesis of the C0 RTL and its proof against that RTL
 C0_SYNTH_ARGS = SYNTH_DIR=$(C0_DIR)/synth SYNTH_SOURCES="$(C0_RTL_SOURCES)"
 .PHONY: c0-synth c0-equiv-synth

@@ -27,6 +27,20 @@ dba_sched-b0,setup_slack_ns,0.112437
 dba_sched-b0,synth_cells,21845
 dba_sched-b0,timed_endpoints,35540
 dba_sched-b0,wire_length_um,220803
+dba_sched-c0,bench_map_cycles,533
+dba_sched-c0,cell_area_um2,5102.61
+dba_sched-c0,core_area_um2,24153.9
+dba_sched-c0,die_area_um2,25552
+dba_sched-c0,excepted_endpoints,372
+dba_sched-c0,exceptions,12
+dba_sched-c0,hold_slack_ns,0.005616
+dba_sched-c0,max_delays_ns,11.176
+dba_sched-c0,period_ns,1.176
+dba_sched-c0,power_mw,41.8572
+dba_sched-c0,setup_slack_ns,0.11227
+dba_sched-c0,synth_cells,21756
+dba_sched-c0,timed_endpoints,35544
+dba_sched-c0,wire_length_um,220962
 dba_sched-compact,bench_map_cycles,533
 dba_sched-compact,cell_area_um2,4907.64
 dba_sched-compact,core_area_um2,18644.9

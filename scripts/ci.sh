@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 CI_DIR=build/ci
 STEPS_DIR=$CI_DIR/steps
 ENDED_DIR=$CI_DIR/ended
-GROUPS_RUN=(a0-layout a0-checks bench-g1000 compact-b0 f6 c0)
+GROUPS_RUN=(a0-layout a0-checks bench-g1000 compact-b0 f6 c0-bench c0-layout)
 
 # Progress lines go to the console on descriptor 3, the rest to the group's log
 exec 3>&1
@@ -81,7 +81,7 @@ verdict() {
   [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
-# Every group runs about 4 threads, 24 in all: the flow's NUM_CORES, the
+# Every group runs about 4 threads, 28 in all: the flow's NUM_CORES, the
 # simulators, the XOR and the proofs are pinned at 4. A0's detailed route
 # (8 threads), the two bench builds of b0-late-check-fails and of
 # c0-bench-check-fails (2 x 4) are short peaks above that. The XOR keeps
@@ -202,27 +202,34 @@ group_f6() {
   step f6-hold-cells-check-fails make f6-hold-cells-bad
 }
 
-# Revision C0's bench and lock checks on its configuration, its synthesis
-# and proof, then its metal change on B0's layout, both XORs side by side,
-# the layout proof, the spare list, the changed paths and the netlist benches
-group_c0() {
+# Revision C0's bench and lock checks on its configuration and the checks
+# that must fail on faulty copies of its RTL, then its synthesis and proof
+group_c0-bench() {
   step c0-bench verdict build/ci/c0-bench.log \
     signoff run signoff/dba_sched_c0.toml --only lock,design,bench --out build/signoff/ci-c0-bench
   step c0-bench-check-fails make -j2 c0-bench-bad
   step c0-synthesis make c0-synth
   step c0-synthesis-proof make c0-equiv-synth
+  step c0-gated-check-fails make c0-gated-bad
   step c0-paths-check-fails make c0-paths-bad
+}
 
+# Revision C0's metal change on B0's layout, both XORs side by side, the
+# layout proof, the spare list, the changed paths and the netlist benches
+group_c0-layout() {
   needs b0-layout
   step c0-layout make c0-eco-gds
   step c0-xor make -j2 c0-xor
-  step c0-layout-proof make c0-equiv
   step c0-spares make c0-spares
   step c0-spares-check-fails make c0-spares-bad
   step c0-paths make c0-paths
   step c0-scan-shift make scan-shift SCAN_STAGE=eco_c0
   step c0-reset-xcheck make xcheck XCHECK_NETLIST=build/dba_sched/eco_c0/dba_sched.v
   step c0-spare-map make spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1
+
+  needs b0-layout c0-synthesis
+  step c0-layout-proof make c0-equiv
+  step c0-rename-check-fails make c0-rename-bad
 }
 
 # List every group's steps
