@@ -440,11 +440,14 @@ c0-signoff-run:
 	signoff run signoff/dba_sched_c0.toml --out build/signoff/dba_sched-c0
 
 # C0's directed checks must fail on faulty copies of the C0 RTL: the splitter
-# reading the register bit instead of its copy, the bit written without its
-# strobe, and the minimum grant always off
-C0_BENCH_BAD_CASES := copy_live strobe always_off
+# reading the register bit instead of its copy, the copy loaded one edge
+# after CAPACITY and START, the bit written without its strobe, and the
+# minimum grant always off
+C0_BENCH_BAD_CASES := copy_live copy_late strobe always_off
 C0_BENCH_BAD_RUN_copy_live := minoff_switch
 C0_BENCH_BAD_EXPECT_copy_live := MIN_GRANT_OFF clear at the cutoff and set during the map, expected the entry put back
+C0_BENCH_BAD_RUN_copy_late := minoff_switch
+C0_BENCH_BAD_EXPECT_copy_late := writes that meet a map: MIN_GRANT_OFF reaches it from step
 C0_BENCH_BAD_RUN_strobe := minoff_regs
 C0_BENCH_BAD_EXPECT_strobe := CTRL.MIN_GRANT_OFF after a write of 0 with apb_pstrb.0. clear
 C0_BENCH_BAD_RUN_always_off := fit_small

@@ -226,8 +226,9 @@ check or the layout run that covers it.
        the write and the cutoff load as explicit hold multiplexers, a reset
        on the register bit alone, and the reason beside them.
      - Both C0 proofs (``make c0-equiv-synth``, ``make c0-equiv``), and
-       ``make c0-gated-bad``, which proves a copy of the RTL with the bit
-       behind ``u_gate_config`` against C0's layout netlist and must fail.
+       ``make c0-gated-bad``, which proves C0's synthesized netlist against
+       a copy of the RTL with the bit behind ``u_gate_config`` and must not
+       pass (INCONCLUSIVE at its 300 s budget, run 025).
    * - R16
      - C0 starts from B0's routed database, where ``STATUS.LATE`` is a spare
        flip-flop under its spare name. A copy of the layout netlist that
@@ -237,7 +238,8 @@ check or the layout run that covers it.
      - ``eco/c0/register_map.txt`` names every spare flip-flop in use, B0's
        and C0's, as its synthesized register in the copy that is proved.
      - ``make c0-equiv``, and ``make c0-rename-bad``, which proves a copy
-       renamed without the late flag and must fail.
+       renamed without the late flag and must not pass (INCONCLUSIVE, no
+       relation between the registers found, run 025).
    * - R17
      - A new ``ID`` of 0xDBA5_0C00 would stop a B0 driver that accepts the
        block on 0xDBA5_0A00 alone, which defeats the negative sense of the

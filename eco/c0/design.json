@@ -63,19 +63,14 @@
       "+test=spine",
       "+test=rereport",
       "+test=reset_core",
-      "+test=reset_apb",
       "+test=holdoff",
       "+test=capacity",
       "+test=fullheap",
       "+test=wrap",
-      "+test=regs",
-      "+test=poll",
       "+test=late",
-      "+test=minoff",
-      "+test=minoff_switch",
-      "+test=minoff_regs",
-      "+test=fit_small",
-      "+test=minoff_reset"
+      "+test=minoff_regs,regs,minoff_reset,reset_apb",
+      "+test=fit_small,poll",
+      "+test=minoff_switch,minoff"
     ]
   },
   "spec": "doc/interface.rst",

@@ -101,7 +101,26 @@
          16'h0008: if (strb[1] && data[8]) late = 1'b0;
 --- a/tb/dba_sched_tb.sv
 +++ b/tb/dba_sched_tb.sv
-@@ -141,10 +141,12 @@
+@@ -97,8 +97,16 @@
+   // Draw pseudo-random numbers, the same in every simulator. Each process
+   // has its own stream (0 scenario, 1 report link, 2 map_ready, 3 APB), so
+   // that the order in which a simulator runs them changes nothing.
+-  bit [63:0] random_state [4] = '{64'h9E37_79B9_7F4A_7C15, 64'hD1B5_4A32_D192_ED03,
+-                                  64'h8CB9_2BA7_2F3D_8DD7, 64'hABC9_8388_FB8F_AC03};
++  localparam bit [63:0] RANDOM_START [4] = '{64'h9E37_79B9_7F4A_7C15, 64'hD1B5_4A32_D192_ED03,
++                                             64'h8CB9_2BA7_2F3D_8DD7, 64'hABC9_8388_FB8F_AC03};
++  bit [63:0] random_state [4] = RANDOM_START;
++
++  function automatic void seed_streams(int seed);
++    foreach (random_state[k]) begin
++      random_state[k] = RANDOM_START[k] ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
++      void'(random_word(k));
++    end
++  endfunction
+ 
+   function automatic int unsigned random_word(int stream = 0);
+     random_state[stream] ^= random_state[stream] << 13;
+@@ -141,10 +149,12 @@
      int allocations;
      longint cutoff;
      bit previous_streamed;
@@ -114,7 +133,7 @@
    bit front_started = 1'b0;
    bit front_ready_dropped = 1'b0;
    longint front_first_cycle = 0;
-@@ -233,6 +235,9 @@
+@@ -233,6 +243,9 @@
      return model.enable ? frame_cycle + longint'(model.cutoff) : -1;
    endfunction
  
@@ -124,7 +143,7 @@
    // Check every event of the core clock, in the interface document's order
    always @(posedge clk) begin
      cycle <= cycle + 1;
-@@ -267,8 +272,10 @@
+@@ -267,8 +280,10 @@
        last_accept_cycle = cycle;
      end
      if (frame_sync) frame_edge();
@@ -137,7 +156,7 @@
      if (model.errors.size() > 0) fail(model.errors[0]);
    endfunction
  
-@@ -279,7 +286,7 @@
+@@ -279,7 +294,7 @@
      sweep_check_cycle = cycle + 1;
    endfunction
  
@@ -146,7 +165,7 @@
      int held;
      int result;
      held = model.buffers_held;
-@@ -291,9 +298,9 @@
+@@ -291,9 +306,9 @@
      end
      if (result < 0) return;
      if (model.map_late_any) late_window_open();
@@ -158,7 +177,7 @@
      if (result == 0) empty_maps++;
      if (result == MAP_ALLOCS) full_maps++;
    endfunction
-@@ -341,6 +348,10 @@
+@@ -341,6 +356,10 @@
      return {address[15:2], 2'b00} == ADDR_STATUS;
    endfunction
  
@@ -169,7 +188,7 @@
    function automatic void map_edge();
      bit [63:0] expected;
      bit expected_last;
-@@ -387,10 +398,11 @@
+@@ -387,10 +406,11 @@
      expected = model.maps[0][beat_index];
      expected_last = (beat_index == model.maps[0].size() - 1);
      if (map_data !== expected)
@@ -183,7 +202,26 @@
      beats_checked++;
      beat_index++;
      if (expected_last) begin
-@@ -2000,6 +2012,560 @@
+@@ -440,6 +460,9 @@
+     end
+   end
+ 
++  // Words of the configuration and the burst table written since power-on
++  bit memory_written [bit [15:0]];
++
+   // APB requester. Signals change on the falling edge of pclk, away from
+   // the edge that samples them. presetn abandons the access, which then
+   // returns done = 0.
+@@ -457,6 +480,8 @@
+ 
+     // Drive the setup phase
+     @(negedge pclk);
++    if (write && address >= CONFIG_BASE && (address < STATE_BASE || address >= BURST_BASE))
++      memory_written[{address[15:2], 2'b00}] = 1'b1;
+     apb_paddr = address;
+     apb_pwrite = write;
+     apb_pwdata = write ? data : random_word(3);
+@@ -2000,6 +2025,622 @@
      check_late(1'b0, "the directed checks");
    endtask
  
@@ -196,6 +234,12 @@
 +  localparam int SWITCH_OVERHEAD = 2;
 +  localparam int SWITCH_LEFT = 9;
 +  localparam int SWITCH_MAP_WAIT = 400;
++  localparam int SWITCH_WIDE = 24;
++  localparam bit [15:0] SWITCH_START_OLD = 16'd1000;
++  localparam bit [15:0] SWITCH_START_NEW = 16'd30000;
++  localparam int SWITCH_BIT = 0;
++  localparam int SWITCH_CAPACITY = 1;
++  localparam int SWITCH_START = 2;
 +
 +  int rule_kind = RULE_OVER;
 +  int rule_at = -1;
@@ -363,16 +407,25 @@
 +    wait_reports();
 +  endtask
 +
-+  // One frame of the cutoff check. The frame starts with CTRL at 0 (enable
-+  // clear) or 1, and a write of 5 with apb_pstrb 1 is started at a fixed
-+  // phase. The core's map is held on the link until the bench has seen from
-+  // its first beat which rule it took, and only then built by the model.
-+  task automatic switch_frame(int step, bit enable_write, output bit built, output bit taken);
++  // One frame of the cutoff check. A write is started at a fixed phase: CTRL
++  // to 5 with apb_pstrb 1 (SWITCH_BIT, with ENABLE clear before it when
++  // enable_write is set), CAPACITY to a size that splits (SWITCH_CAPACITY),
++  // or START to another value (SWITCH_START). The core's map is held on the
++  // link until the bench has seen from its first beat which value it took,
++  // and only then built by the model.
++  task automatic switch_frame(int kind, int step, bit enable_write, output bit built, output bit taken);
 +    longint at;
 +    longint phase;
 +    real now_ns;
-+    bit saved;
-+    reg_write(ADDR_CTRL, enable_write ? 32'h0 : 32'h1);
++    bit saved_bit;
++    bit [15:0] saved_capacity;
++    bit [15:0] saved_start;
++    bit [15:0] start_new;
++    bit [15:0] start_old;
++    string what;
++    reg_write(ADDR_CTRL, (kind == SWITCH_START) ? 32'h5 : (enable_write ? 32'h0 : 32'h1));
++    reg_write(ADDR_CAPACITY, SWITCH_OVERHEAD + SWITCH_LEFT);
++    reg_write(ADDR_START, SWITCH_START_OLD);
 +    reg_write(ADDR_CUTOFF, MEET_ACCESS + step);
 +    map_ready_mode = 1;
 +    cutoff_held = 1'b1;
@@ -385,82 +438,129 @@
 +    phase = longint'((now_ns - pclk_period_ns * $floor(now_ns / pclk_period_ns)) * 1000.0);
 +    if (switch_phase < 0) switch_phase = phase;
 +    if (phase != switch_phase) fail($sformatf("bench: pclk phase %0d ps in a switch frame, expected %0d", phase, switch_phase));
-+    reg_write(ADDR_CTRL, 32'h5, 4'h1);
++    case (kind)
++      SWITCH_BIT: reg_write(ADDR_CTRL, 32'h5, 4'h1);
++      SWITCH_CAPACITY: reg_write(ADDR_CAPACITY, SWITCH_OVERHEAD + SWITCH_WIDE);
++      default: reg_write(ADDR_START, SWITCH_START_NEW);
++    endcase
 +
 +    // Wait for the first beat, or long enough to know that no map comes
 +    while (cycle < at + SWITCH_MAP_WAIT && map_valid !== 1'b1) @(posedge clk);
 +    built = (map_valid === 1'b1);
-+    taken = built && map_data !== 64'h1;
 +    if (!built && !enable_write) fail($sformatf("bench: no map at step %0d with ENABLE set", step));
-+    if (taken && map_data[31:16] !== 16'(SWITCH_LEFT))
-+      fail($sformatf("first beat at step %0d: got %h (%s), expected an empty map or a split of %0d words",
-+                     step, map_data, describe_beat(map_data), SWITCH_LEFT));
-+    if (built && enable_write && !taken)
-+      fail($sformatf("CTRL write before the cutoff (step %0d): the map took its ENABLE but not its MIN_GRANT_OFF", step));
++    case (kind)
++      SWITCH_BIT: begin
++        what = "MIN_GRANT_OFF";
++        taken = built && map_data !== 64'h1;
++        if (taken && map_data[31:16] !== 16'(SWITCH_LEFT))
++          fail($sformatf("first beat at step %0d: got %h (%s), expected an empty map or a split of %0d words",
++                         step, map_data, describe_beat(map_data), SWITCH_LEFT));
++        if (built && enable_write && !taken)
++          fail($sformatf("CTRL write before the cutoff (step %0d): the map took its ENABLE but not its MIN_GRANT_OFF", step));
++      end
++      SWITCH_CAPACITY: begin
++        what = "CAPACITY";
++        taken = built && map_data !== 64'h1;
++      end
++      default: begin
++        what = "START";
++        start_new = map_data[47:32] - SWITCH_START_NEW;
++        start_old = map_data[47:32] - SWITCH_START_OLD;
++        taken = built && start_new < 16'd256;
++        if (built && !taken && start_old >= 16'd256)
++          fail($sformatf("first beat at step %0d: got %h (%s), expected a start just after %0d or %0d",
++                         step, map_data, describe_beat(map_data), SWITCH_START_OLD, SWITCH_START_NEW));
++      end
++    endcase
 +
-+    // Build the model's map with the copy that the core took
++    // Build the model's map with the values that the core took
 +    if (built) begin
-+      saved = model.min_grant_off;
-+      model.min_grant_off = taken;
++      saved_bit = model.min_grant_off;
++      saved_capacity = model.capacity;
++      saved_start = model.start_time;
++      if (kind == SWITCH_BIT) model.min_grant_off = taken;
++      if (kind == SWITCH_CAPACITY && !taken) model.capacity = SWITCH_OVERHEAD + SWITCH_LEFT;
++      if (kind == SWITCH_START && !taken) model.start_time = SWITCH_START_OLD;
 +      cutoff_event(at);
-+      model.min_grant_off = saved;
++      model.min_grant_off = saved_bit;
++      model.capacity = saved_capacity;
++      model.start_time = saved_start;
 +    end
 +    cutoff_held = 1'b0;
 +    map_ready_mode = 0;
 +    wait_maps();
 +    switch_frames++;
-+    $display("%0d: switch step %0d, ENABLE %0s: %0s", cycle, step, enable_write ? "written" : "set",
-+             !built ? "no map" : (taken ? "split, MIN_GRANT_OFF taken" : "put back, MIN_GRANT_OFF not taken"));
++    if (enable_write) what = {what, " with ENABLE"};
++    $display("%0d: switch step %0d, %0s written: %0s", cycle, step, what,
++             !built ? "no map" : (taken ? "taken by the map" : "not taken by the map"));
 +  endtask
 +
-+  // A CTRL write that meets the cutoff. Frames of MEET_LENGTH keep both
-+  // clocks in phase (see the late run), so the write is taken in a fixed
-+  // cycle D, and CUTOFF = MEET_ACCESS + step moves the cutoff across it. The
-+  // one entry in the heap asks for more than the 9 words left, so a map
-+  // splits it where it took the bit and puts it back where not. Bisection
-+  // finds the first step whose map took the bit. The same write made with
-+  // ENABLE clear before it must build a map from that step on and none at
-+  // the step before. ENABLE of a write taken in the cycle of the cutoff
-+  // misses it, so the first step at which ENABLE reaches the cutoff marks
-+  // the steps whose writes are taken in that cycle or later.
-+  task automatic switch_meet();
-+    int low;
-+    int high;
++  // Find the first step from low to high whose map takes the write. A result
++  // of low or high + 1 only bounds it.
++  task automatic switch_search(int kind, int low, int high, output int first);
 +    int middle;
-+    int enable_step;
 +    bit built;
 +    bit taken;
-+    low = -32;
-+    high = 95;
-+    switch_frame(low, 1'b0, built, taken);
-+    if (taken) fail($sformatf("bench: the map at step %0d took the bit, so the write is not after the cutoff", low));
-+    switch_frame(high, 1'b0, built, taken);
-+    if (!taken) fail($sformatf("bench: the map at step %0d did not take the bit, so the write is not before the cutoff", high));
++    first = low;
++    switch_frame(kind, low, 1'b0, built, taken);
++    if (taken) return;
++    first = high + 1;
++    switch_frame(kind, high, 1'b0, built, taken);
++    if (!taken) return;
 +    while (high - low > 1) begin
 +      middle = (low + high) >>> 1;
-+      switch_frame(middle, 1'b0, built, taken);
++      switch_frame(kind, middle, 1'b0, built, taken);
 +      if (taken) high = middle;
 +      else low = middle;
 +    end
-+    switch_frame(high - 1, 1'b1, built, taken);
-+    if (built)
-+      fail($sformatf("CTRL write before the cutoff (step %0d): ENABLE reached the cutoff, MIN_GRANT_OFF of the same write did not",
-+                     high - 1));
++    first = high;
++  endtask
 +
-+    // Find where ENABLE reaches the cutoff, if not at the same step
-+    enable_step = high;
-+    switch_frame(enable_step, 1'b1, built, taken);
-+    while (!built && enable_step < high + 8) begin
++  // Writes that meet the cutoff. Frames of MEET_LENGTH keep both clocks in
++  // phase (see the late run), so a write is made by the core at a fixed edge,
++  // and CUTOFF = MEET_ACCESS + step moves the cutoff across it, one edge a
++  // step. The one entry in the heap asks for more than the words left, so
++  // MIN_GRANT_OFF or a larger CAPACITY makes the map split it, and START
++  // moves its start. The splitter must take the three at one edge, two
++  // edges after the cutoff edge at which ENABLE is taken.
++  task automatic switch_meet();
++    int bit_step;
++    int capacity_step;
++    int start_step;
++    int enable_step;
++    bit built;
++    bit taken;
++    switch_search(SWITCH_BIT, -32, 95, bit_step);
++    if (bit_step < -31 || bit_step > 95)
++      fail($sformatf("bench: the CTRL write did not cross the map's read between steps -32 and 95 (first step %0d)", bit_step));
++
++    // Take CAPACITY and START in frames of their own, around the bit's step
++    switch_search(SWITCH_CAPACITY, bit_step - 1, bit_step, capacity_step);
++    if (capacity_step != bit_step) switch_search(SWITCH_CAPACITY, -32, 95, capacity_step);
++    if (capacity_step != bit_step)
++      fail($sformatf("writes that meet a map: MIN_GRANT_OFF reaches it from step %0d, CAPACITY from step %0d, so the splitter takes them %0d edge(s) apart",
++                     bit_step, capacity_step, bit_step - capacity_step));
++    switch_search(SWITCH_START, bit_step - 1, bit_step, start_step);
++    if (start_step != bit_step) switch_search(SWITCH_START, -32, 95, start_step);
++    if (start_step != bit_step)
++      fail($sformatf("writes that meet a map: MIN_GRANT_OFF reaches it from step %0d, START from step %0d, so the splitter takes them %0d edge(s) apart",
++                     bit_step, start_step, bit_step - start_step));
++
++    // Find where ENABLE of the same CTRL write reaches the cutoff
++    enable_step = bit_step;
++    switch_frame(SWITCH_BIT, enable_step, 1'b1, built, taken);
++    while (!built && enable_step < bit_step + 8) begin
 +      enable_step++;
-+      switch_frame(enable_step, 1'b1, built, taken);
++      switch_frame(SWITCH_BIT, enable_step, 1'b1, built, taken);
 +    end
 +    if (!built)
-+      fail($sformatf("CTRL write taken in the cycle of the cutoff reached the map: MIN_GRANT_OFF taken from step %0d, ENABLE of the same write missed the cutoff up to step %0d",
-+                     high, enable_step));
-+    if (enable_step != high)
-+      fail($sformatf("CTRL write taken in the cycle of the cutoff reached the map: MIN_GRANT_OFF taken from step %0d, ENABLE of the same write from step %0d, so a write taken up to %0d cycle(s) after the cutoff reaches it",
-+                     high, enable_step, enable_step - 1 - high));
-+    $display("%0d: a write taken in the cycle of the cutoff at step %0d, the map kept the old bit", cycle, high - 1);
++      fail($sformatf("writes that meet a map: ENABLE of a CTRL write missed the cutoff from step %0d to %0d, MIN_GRANT_OFF reaches the map from step %0d",
++                     bit_step, enable_step, bit_step));
++    if (enable_step - bit_step != 2)
++      fail($sformatf("writes that meet a map: ENABLE reaches the cutoff from step %0d and the map's three registers from step %0d, so they are taken %0d edge(s) after the cutoff edge, expected 2",
++                     enable_step, bit_step, enable_step - bit_step));
++    $display("%0d: ENABLE taken at the cutoff edge, MIN_GRANT_OFF, CAPACITY and START %0d edges later (steps %0d and %0d, %0d, %0d)",
++             cycle, enable_step - bit_step, enable_step, bit_step, capacity_step, start_step);
 +  endtask
 +
 +  // Change MIN_GRANT_OFF between maps and during them, then across the cutoff
@@ -744,7 +844,7 @@
    task automatic run_test(string test);
      case (test)
        "workload": run_workload();
-@@ -2014,6 +2580,11 @@
+@@ -2014,36 +2655,178 @@
        "regs": run_regs();
        "poll": run_poll();
        "late": run_late();
@@ -756,3 +856,184 @@
        default: fail($sformatf("unknown test %s", test));
      endcase
    endtask
+ 
+-  // Stop a run that hangs
+-  initial begin
+-    repeat (400000) @(posedge clk);
+-    fail("watchdog: run did not finish in 400,000 cycles");
++  // Stop a test that hangs
++  longint test_start_cycle = 0;
++
++  initial forever begin
++    @(posedge clk);
++    if (cycle - test_start_cycle >= 400000) fail("watchdog: run did not finish in 400,000 cycles");
+   end
+ 
++  // Least common multiple of two periods in ps
++  function automatic longint common_period_ps(longint a, longint b);
++    longint x;
++    longint y;
++    longint t;
++    x = a;
++    y = b;
++    while (y != 0) begin
++      t = x % y;
++      x = y;
++      y = t;
++    end
++    return a / x * b;
++  endfunction
++
++  // Return the design, the bench and the model to power-on between the tests
++  // of a list
++  task automatic restart_bench(int seed);
++    bit [31:0] rdata;
++    bit err;
++    bit done;
++    int waited;
++    longint align_ps;
++    longint now_ps;
++
++    // Let the last report go and stop judging
++    report_pause = 1'b1;
++    report_queue.delete();
++    cutoff_held = 1'b0;
++    map_ready_mode = 0;
++    waited = 0;
++    while (rpt_valid === 1'b1 && waited < 4000) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (rpt_valid === 1'b1) fail("bench: a report still offered at the end of a test");
++    checks_on = 1'b0;
++    $display("%0d: restarting the bench", cycle);
++
++    // Clear every word of the configuration and the burst table that was
++    // written. rst_n keeps both, and a test must find them as at power-on.
++    rst_n = 1'b0;
++    repeat (8) @(posedge clk);
++    #0.37;
++    rst_n = 1'b1;
++    wait_init();
++    foreach (memory_written[address]) begin
++      apb_access(1'b1, address, 32'h0, 4'hF, rdata, err, done);
++      if (!done) fail($sformatf("bench: clearing %h after a test failed", address));
++    end
++    $display("%0d: %0d words of the configuration and the burst table cleared", cycle, memory_written.size());
++    memory_written.delete();
++
++    // Hold both resets, then wait for the clocks to stand as at time 0
++    rst_n = 1'b0;
++    presetn = 1'b0;
++    frame_sync = 1'b0;
++    apb_idle();
++    apb_paddr = '0;
++    apb_pwrite = 1'b0;
++    apb_pwdata = '0;
++    apb_pstrb = '0;
++    apb_pprot = '0;
++    repeat (4) @(posedge pclk);
++    align_ps = common_period_ps(2 * longint'(clk_period_ns * 500.0), 2 * longint'(pclk_period_ns * 500.0));
++    now_ps = longint'($realtime * 1000.0);
++    #(real'(align_ps - now_ps % align_ps) / 1000.0);
++
++    // Restart the model and the bench's bookkeeping
++    model = new();
++    seed_streams(seed);
++    test_start_cycle = cycle;
++    frame_cycle = -1000000;
++    sweep_check_cycle = -1;
++    hold_check_cycle = -1;
++    release_cycle = 0;
++    last_accept_cycle = -1000000;
++    map_info.delete();
++    beat_index = 0;
++    map_note = "";
++    front_started = 1'b0;
++    front_ready_dropped = 1'b0;
++    front_first_cycle = 0;
++    hold_pending = 1'b0;
++    frames = 0;
++    reports_accepted = 0;
++    maps_built = 0;
++    maps_checked = 0;
++    beats_checked = 0;
++    skipped = 0;
++    empty_maps = 0;
++    full_maps = 0;
++    measured_maps = 0;
++    max_map_cycles = -1;
++    core_resets = 0;
++    apb_resets = 0;
++    apb_accesses = 0;
++    verbose_maps = 1'b1;
++    late_known = 1'b1;
++    late_window = 1'b0;
++    late_window_last = 1'b0;
++    late_window_cutoff = 0;
++    late_settle_cycle = -1;
++    late_windows = 0;
++    late_clear_pending = 1'b0;
++    late_clear_cycle = 0;
++    late_reads_checked = 0;
++    late_reads_masked = 0;
++    report_pause = 1'b0;
++    report_idle = 0;
++    meet_phase = -1;
++    meet_frames = 0;
++    rule_kind = RULE_OVER;
++    rule_at = -1;
++    rule_avail = 0;
++    rule_request = 0;
++    rule_tcont = -1;
++    rule_copy = 1'b0;
++    rule_maps = 0;
++    switch_phase = -1;
++    switch_frames = 0;
++  endtask
++
++  // Run one test, or a list of them separated by commas, each from power-on
+   initial begin
+-    string test;
++    string list;
++    string tests [$];
+     int seed;
+-    if (!$value$plusargs("test=%s", test)) test = "workload";
++    int first;
++    if (!$value$plusargs("test=%s", list)) list = "workload";
+     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+-    foreach (random_state[k]) begin
+-      random_state[k] ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
+-      void'(random_word(k));
++    first = 0;
++    for (int k = 0; k <= list.len(); k++) begin
++      if (k == list.len() || list[k] == ",") begin
++        tests.push_back(list.substr(first, k - 1));
++        first = k + 1;
++      end
+     end
+-    $display("dba_sched_tb: test %s, seed %0d", test, seed);
+-    run_test(test);
+-    if (!failed) begin
++    seed_streams(seed);
++
++    foreach (tests[t]) begin
++      if (t > 0) restart_bench(seed);
++      $display("dba_sched_tb: test %s, seed %0d", tests[t], seed);
++      run_test(tests[t]);
++      if (failed) break;
+       $display("%0d cycles: %0d frames, %0d reports, %0d maps (%0d empty, %0d of 256), %0d beats, %0d skipped, %0d APB accesses",
+-               cycle, frames, reports_accepted, maps_checked, empty_maps, full_maps, beats_checked, skipped, apb_accesses);
++               cycle - test_start_cycle, frames, reports_accepted, maps_checked, empty_maps, full_maps, beats_checked,
++               skipped, apb_accesses);
+       $display("%0d allocations, %0d status, %0d splits, %0d core resets, %0d APB resets",
+                model.allocations, model.status_allocations, model.splits, core_resets, apb_resets);
+       $display("%0d late pops, STATUS reads judged on LATE %0d, not judged %0d, %0d meet frames",
+                model.late_pops, late_reads_checked, late_reads_masked, meet_frames);
+-      $display("BENCH PASS");
++      if (tests.size() > 1) $display("dba_sched_tb: test %s passed, %0d of %0d", tests[t], t + 1, tests.size());
+     end
++    if (!failed) $display("BENCH PASS");
+     $finish;
+   end
+ 
