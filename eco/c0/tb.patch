@@ -221,7 +221,7 @@
      apb_paddr = address;
      apb_pwrite = write;
      apb_pwdata = write ? data : random_word(3);
-@@ -2000,6 +2025,622 @@
+@@ -2000,6 +2025,656 @@
      check_late(1'b0, "the directed checks");
    endtask
  
@@ -412,21 +412,29 @@
 +  // enable_write is set), CAPACITY to a size that splits (SWITCH_CAPACITY),
 +  // or START to another value (SWITCH_START). The core's map is held on the
 +  // link until the bench has seen from its first beat which value it took,
-+  // and only then built by the model.
++  // and only then built by the model. The register writes go through two
++  // calls only, because the simulator expands a timed task at each call site.
 +  task automatic switch_frame(int kind, int step, bit enable_write, output bit built, output bit taken);
 +    longint at;
 +    longint phase;
 +    real now_ns;
++    bit [15:0] setup_address [4];
++    bit [31:0] setup_data [4];
++    bit [15:0] address;
++    bit [31:0] data;
++    bit [3:0] strb;
 +    bit saved_bit;
 +    bit [15:0] saved_capacity;
 +    bit [15:0] saved_start;
 +    bit [15:0] start_new;
 +    bit [15:0] start_old;
 +    string what;
-+    reg_write(ADDR_CTRL, (kind == SWITCH_START) ? 32'h5 : (enable_write ? 32'h0 : 32'h1));
-+    reg_write(ADDR_CAPACITY, SWITCH_OVERHEAD + SWITCH_LEFT);
-+    reg_write(ADDR_START, SWITCH_START_OLD);
-+    reg_write(ADDR_CUTOFF, MEET_ACCESS + step);
++
++    // Set the old values and the cutoff
++    setup_address = '{ADDR_CTRL, ADDR_CAPACITY, ADDR_START, ADDR_CUTOFF};
++    setup_data = '{(kind == SWITCH_START) ? 32'h5 : (enable_write ? 32'h0 : 32'h1), SWITCH_OVERHEAD + SWITCH_LEFT,
++                   SWITCH_START_OLD, MEET_ACCESS + step};
++    foreach (setup_address[k]) reg_write(setup_address[k], setup_data[k]);
 +    map_ready_mode = 1;
 +    cutoff_held = 1'b1;
 +    start_frame(MEET_LENGTH);
@@ -438,11 +446,23 @@
 +    phase = longint'((now_ns - pclk_period_ns * $floor(now_ns / pclk_period_ns)) * 1000.0);
 +    if (switch_phase < 0) switch_phase = phase;
 +    if (phase != switch_phase) fail($sformatf("bench: pclk phase %0d ps in a switch frame, expected %0d", phase, switch_phase));
++    strb = 4'hF;
 +    case (kind)
-+      SWITCH_BIT: reg_write(ADDR_CTRL, 32'h5, 4'h1);
-+      SWITCH_CAPACITY: reg_write(ADDR_CAPACITY, SWITCH_OVERHEAD + SWITCH_WIDE);
-+      default: reg_write(ADDR_START, SWITCH_START_NEW);
++      SWITCH_BIT: begin
++        address = ADDR_CTRL;
++        data = 32'h5;
++        strb = 4'h1;
++      end
++      SWITCH_CAPACITY: begin
++        address = ADDR_CAPACITY;
++        data = SWITCH_OVERHEAD + SWITCH_WIDE;
++      end
++      default: begin
++        address = ADDR_START;
++        data = SWITCH_START_NEW;
++      end
 +    endcase
++    reg_write(address, data, strb);
 +
 +    // Wait for the first beat, or long enough to know that no map comes
 +    while (cycle < at + SWITCH_MAP_WAIT && map_valid !== 1'b1) @(posedge clk);
@@ -495,25 +515,37 @@
 +             !built ? "no map" : (taken ? "taken by the map" : "not taken by the map"));
 +  endtask
 +
-+  // Find the first step from low to high whose map takes the write. A result
-+  // of low or high + 1 only bounds it.
++  // Find the first step from low to high whose map takes the write. The two
++  // ends are tried first, so a result of low or high + 1 only bounds it.
 +  task automatic switch_search(int kind, int low, int high, output int first);
-+    int middle;
++    int probe;
++    int step;
 +    bit built;
 +    bit taken;
-+    first = low;
-+    switch_frame(kind, low, 1'b0, built, taken);
-+    if (taken) return;
-+    first = high + 1;
-+    switch_frame(kind, high, 1'b0, built, taken);
-+    if (!taken) return;
-+    while (high - low > 1) begin
-+      middle = (low + high) >>> 1;
-+      switch_frame(kind, middle, 1'b0, built, taken);
-+      if (taken) high = middle;
-+      else low = middle;
++    probe = 0;
++    forever begin
++      step = (probe == 0) ? low : ((probe == 1) ? high : ((low + high) >>> 1));
++      switch_frame(kind, step, 1'b0, built, taken);
++
++      // Stop at either end, then halve the range
++      if (probe == 0 && taken) begin
++        first = low;
++        return;
++      end
++      if (probe == 1 && !taken) begin
++        first = high + 1;
++        return;
++      end
++      if (probe > 1) begin
++        if (taken) high = step;
++        else low = step;
++      end
++      if (probe > 0 && high - low <= 1) begin
++        first = high;
++        return;
++      end
++      probe++;
 +    end
-+    first = high;
 +  endtask
 +
 +  // Writes that meet the cutoff. Frames of MEET_LENGTH keep both clocks in
@@ -524,43 +556,45 @@
 +  // moves its start. The splitter must take the three at one edge, two
 +  // edges after the cutoff edge at which ENABLE is taken.
 +  task automatic switch_meet();
-+    int bit_step;
-+    int capacity_step;
-+    int start_step;
++    string names [3];
++    int first [3];
++    int low;
++    int high;
 +    int enable_step;
 +    bit built;
 +    bit taken;
-+    switch_search(SWITCH_BIT, -32, 95, bit_step);
-+    if (bit_step < -31 || bit_step > 95)
-+      fail($sformatf("bench: the CTRL write did not cross the map's read between steps -32 and 95 (first step %0d)", bit_step));
++    names = '{"MIN_GRANT_OFF", "CAPACITY", "START"};
 +
-+    // Take CAPACITY and START in frames of their own, around the bit's step
-+    switch_search(SWITCH_CAPACITY, bit_step - 1, bit_step, capacity_step);
-+    if (capacity_step != bit_step) switch_search(SWITCH_CAPACITY, -32, 95, capacity_step);
-+    if (capacity_step != bit_step)
-+      fail($sformatf("writes that meet a map: MIN_GRANT_OFF reaches it from step %0d, CAPACITY from step %0d, so the splitter takes them %0d edge(s) apart",
-+                     bit_step, capacity_step, bit_step - capacity_step));
-+    switch_search(SWITCH_START, bit_step - 1, bit_step, start_step);
-+    if (start_step != bit_step) switch_search(SWITCH_START, -32, 95, start_step);
-+    if (start_step != bit_step)
-+      fail($sformatf("writes that meet a map: MIN_GRANT_OFF reaches it from step %0d, START from step %0d, so the splitter takes them %0d edge(s) apart",
-+                     bit_step, start_step, bit_step - start_step));
++    // Search for the bit over the whole range, and for CAPACITY and START
++    // next to the bit's step before the whole range
++    foreach (first[kind]) begin
++      for (int wide = (kind == SWITCH_BIT); wide < 2; wide++) begin
++        low = wide ? -32 : first[SWITCH_BIT] - 1;
++        high = wide ? 95 : first[SWITCH_BIT];
++        switch_search(kind, low, high, first[kind]);
++        if (kind == SWITCH_BIT || first[kind] == first[SWITCH_BIT]) break;
++      end
++      if (kind == SWITCH_BIT && (first[kind] < -31 || first[kind] > 95))
++        fail($sformatf("bench: the CTRL write did not cross the map's read between steps -32 and 95 (first step %0d)", first[kind]));
++      if (kind != SWITCH_BIT && first[kind] != first[SWITCH_BIT])
++        fail($sformatf("writes that meet a map: MIN_GRANT_OFF reaches it from step %0d, %0s from step %0d, so the splitter takes them %0d edge(s) apart",
++                       first[SWITCH_BIT], names[kind], first[kind], first[SWITCH_BIT] - first[kind]));
++    end
 +
 +    // Find where ENABLE of the same CTRL write reaches the cutoff
-+    enable_step = bit_step;
-+    switch_frame(SWITCH_BIT, enable_step, 1'b1, built, taken);
-+    while (!built && enable_step < bit_step + 8) begin
++    enable_step = first[SWITCH_BIT] - 1;
++    do begin
 +      enable_step++;
 +      switch_frame(SWITCH_BIT, enable_step, 1'b1, built, taken);
-+    end
++    end while (!built && enable_step < first[SWITCH_BIT] + 8);
 +    if (!built)
 +      fail($sformatf("writes that meet a map: ENABLE of a CTRL write missed the cutoff from step %0d to %0d, MIN_GRANT_OFF reaches the map from step %0d",
-+                     bit_step, enable_step, bit_step));
-+    if (enable_step - bit_step != 2)
++                     first[SWITCH_BIT], enable_step, first[SWITCH_BIT]));
++    if (enable_step - first[SWITCH_BIT] != 2)
 +      fail($sformatf("writes that meet a map: ENABLE reaches the cutoff from step %0d and the map's three registers from step %0d, so they are taken %0d edge(s) after the cutoff edge, expected 2",
-+                     enable_step, bit_step, enable_step - bit_step));
++                     enable_step, first[SWITCH_BIT], enable_step - first[SWITCH_BIT]));
 +    $display("%0d: ENABLE taken at the cutoff edge, MIN_GRANT_OFF, CAPACITY and START %0d edges later (steps %0d and %0d, %0d, %0d)",
-+             cycle, enable_step - bit_step, enable_step, bit_step, capacity_step, start_step);
++             cycle, enable_step - first[SWITCH_BIT], enable_step, first[SWITCH_BIT], first[SWITCH_CAPACITY], first[SWITCH_START]);
 +  endtask
 +
 +  // Change MIN_GRANT_OFF between maps and during them, then across the cutoff
@@ -844,7 +878,7 @@
    task automatic run_test(string test);
      case (test)
        "workload": run_workload();
-@@ -2014,36 +2655,178 @@
+@@ -2014,36 +2689,184 @@
        "regs": run_regs();
        "poll": run_poll();
        "late": run_late();
@@ -1020,7 +1054,13 @@
 +    foreach (tests[t]) begin
 +      if (t > 0) restart_bench(seed);
 +      $display("dba_sched_tb: test %s, seed %0d", tests[t], seed);
-+      run_test(tests[t]);
++
++      // Run the test in a process of its own. The simulator would otherwise
++      // nest the code of every test inside this loop, which makes the
++      // generated C++ much larger and slower to compile.
++      fork
++        run_test(tests[t]);
++      join
 +      if (failed) break;
        $display("%0d cycles: %0d frames, %0d reports, %0d maps (%0d empty, %0d of 256), %0d beats, %0d skipped, %0d APB accesses",
 -               cycle, frames, reports_accepted, maps_checked, empty_maps, full_maps, beats_checked, skipped, apb_accesses);
