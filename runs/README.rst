@@ -214,6 +214,22 @@ commit it ran on.
      - 0
      - 0
      - as recorded
+   * - `025 <025-c0-eco.rst>`_
+     - Revision C0's metal change on B0, proofs, XOR, sign-off (FAIL: bench only)
+     - +112.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 5,102.6
+   * - `026 <026-c0-bench.rst>`_
+     - C0's bench in three versions; C0 alone with ``--release``: ``SIGNOFF PASS``, 31 checks
+     - +112.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 5,102.6
 
 Releases
 --------
