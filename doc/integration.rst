@@ -242,6 +242,11 @@ clocks and port budgets are A0's. The spare map lists the 36 spare cells in
 use by B0 and C0, and a later respin should draw its list against C0's
 routed netlist and that map.
 
+C0's timing, power and IR figures equal A0's within the record's 2%
+(run 026): setup +112.3 ps at SS, hold +22.7 ps at SS and +5.6 ps at FF,
+41.86 mW, IR drop VDD 1.55% and VSS 2.66% at the signed-off phase. The
+capacity loop's changed pin keeps +150.4 ps at SS (B0: +151.9 ps).
+
 The 1.0 GHz grade
 -----------------
 
