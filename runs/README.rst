@@ -230,6 +230,14 @@ commit it ran on.
      - 0
      - 0
      - 5,102.6
+   * - `027 <027-ci-seven-groups.rst>`_
+     - CI, 83 steps in seven groups (2,633 s beside a sign-off run)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
 
 Releases
 --------
