@@ -258,3 +258,13 @@ words left. B0's step 5 applies the minimum only when ``request`` >
 gates use the subtractor's borrow for that test, so a request that fits is
 granted. The plan and the interface state step 5 in full, and C0's bench
 run ``+test=fit_small`` grants such a request with the bit clear.
+
+One claim that the C0 reading found sound did not hold on the RTL: that a
+write to ``CTRL`` in the cycle of the cutoff leaves the map with the old
+value, as for ``CAPACITY`` and ``START``. The splitter reads all three when
+it starts the map, two edges after the cutoff edge, so a write made at the
+cutoff edge or the next edge reaches the map, for ``CAPACITY`` and
+``START`` since A0 and for the new bit alike. C0's bench found it (run
+025). The interface now gives that read point, and ``+test=minoff_switch``
+checks that the three are read at the same edge and ``ENABLE`` two edges
+earlier (run 026).
