@@ -231,7 +231,7 @@ commit it ran on.
      - 0
      - 5,102.6
    * - `027 <027-ci-seven-groups.rst>`_
-     - CI, 83 steps in seven groups (2,633 s beside a sign-off run)
+     - CI, 83 steps in seven groups (1,248 s idle, 2,633 s beside a sign-off run)
      - not run
      - not run
      - not run
