@@ -178,7 +178,8 @@ group_compact-b0() {
 
 # The six-level derivative's bench and lock checks on its configuration, then
 # its synthesis and layout through placement, proofs, early check, floorplan
-# rules and pins, and the checks that must fail on A0's layouts
+# rules and pins, and the checks that must fail on A0's layouts, then C0's
+# synthesis proof on an RTL copy with the bit behind the clock gate
 group_f6() {
   step f6-bench verdict build/ci/f6-bench.log \
     signoff run signoff/dba_sched_f6.toml --only lock,design,bench --out build/signoff/ci-f6-bench
@@ -200,17 +201,21 @@ group_f6() {
 
   needs b0-layout
   step f6-hold-cells-check-fails make f6-hold-cells-bad
+
+  needs c0-synthesis
+  step c0-gated-check-fails make c0-gated-bad
 }
 
-# Revision C0's bench and lock checks on its configuration and the checks
-# that must fail on faulty copies of its RTL, then its synthesis and proof
+# Revision C0's synthesis and proof first, since C0's layout proof waits for
+# them, then its bench and lock checks on its configuration and the checks
+# that must fail on faulty copies of its RTL. The proof's bad case with the
+# bit behind the clock gate runs in the group f6.
 group_c0-bench() {
+  step c0-synthesis make c0-synth
+  step c0-synthesis-proof make c0-equiv-synth
   step c0-bench verdict build/ci/c0-bench.log \
     signoff run signoff/dba_sched_c0.toml --only lock,design,bench --out build/signoff/ci-c0-bench
   step c0-bench-check-fails make -j2 c0-bench-bad
-  step c0-synthesis make c0-synth
-  step c0-synthesis-proof make c0-equiv-synth
-  step c0-gated-check-fails make c0-gated-bad
   step c0-paths-check-fails make c0-paths-bad
 }
 
