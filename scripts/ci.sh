@@ -267,7 +267,7 @@ cat "$CI_DIR/prepare.log"
 prepare_time=$((SECONDS - start))
 
 # Run the groups side by side
-declare -A group_of group_time group_status
+declare -A group_of=() group_time=() group_status=()
 groups_start=$SECONDS
 if [ $prepare_status -eq 0 ]; then
   for group in "${GROUPS_RUN[@]}"; do
