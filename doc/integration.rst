@@ -246,6 +246,9 @@ C0's timing, power and IR figures equal A0's within the record's 2%
 (run 026): setup +112.3 ps at SS, hold +22.7 ps at SS and +5.6 ps at FF,
 41.86 mW, IR drop VDD 1.55% and VSS 2.66% at the signed-off phase. The
 capacity loop's changed pin keeps +150.4 ps at SS (B0: +151.9 ps).
+Release 1.4 (run 028, commit 7a1325d) built C0 again from an empty build,
+with a routed DEF byte-for-byte run 026's, signed it off with the release
+bars and handed it over with the other five levels.
 
 The 1.0 GHz grade
 -----------------

@@ -238,6 +238,14 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `028 <028-release-1.4.rst>`_
+     - Release 1.4, six levels with ``--release``, hand-over
+     - as 017, 021, 026
+     - 0
+     - as 017, 021, 026
+     - 0
+     - 0
+     - as recorded
 
 Releases
 --------
@@ -279,3 +287,9 @@ over. The date is that of the commit that added the release's record.
      - `024 <024-release-1.3.rst>`_
      - A0, B0, 1.0 GHz grade, compact and six-level derivatives
      - ``SIGNOFF PASS`` on A0 (30 passed), B0 (31), the grade (30), the compact derivative (30) and the six-level derivative (30), own checks 44 passed, 0 failed, 1 pending (the six-level derivative's hold cells, so that level is not signed off)
+   * - 1.4
+     - 2026-12-24
+     - 7a1325d
+     - `028 <028-release-1.4.rst>`_
+     - A0, B0, revision C0, 1.0 GHz grade, compact and six-level derivatives
+     - ``SIGNOFF PASS`` on A0 (30 passed), B0 (31), C0 (31), the grade (30), the compact derivative (30) and the six-level derivative (30), own checks 56 passed, 0 failed, 1 pending (the six-level derivative's hold cells, so that level is not signed off)

@@ -1,6 +1,6 @@
 # dba_sched: DBA grant scheduler for one 50G-PON OLT port
 
-`dba_sched` is the upstream bandwidth scheduler of one 50G-PON OLT port. It takes DBRu reports for 1,024 T-CONTs, orders them by deadline in a pipelined 1,023-entry heap, and streams a map of up to 256 allocations to the framer each frame. It is one flat ASAP7 block with 15 SRAM macros, used eight times on the chip. Revision A0 runs at 850 MHz, and revision B0 changes it in metal only on A0's spare cells (both release 1.0). The 1.0 GHz grade `dba_sched-g1000` (release 1.1) is B0's function laid out afresh in A0's outline and pins. The compact derivative `dba_sched-compact` (release 1.2) is B0's function at 850 MHz in a die 22% smaller. The six-level derivative `dba_sched-f6` (release 1.3) is B0's function with `FLOP_LEVELS` 6, which puts heap level 6 in two `fakeram_32x46` macros (17 macros), in a die of 18,622 um2 (limit 19,000) at 1.6:1 and 70% starting utilization. Revision C0 is a second metal-only respin on B0's routed database: `CTRL` bit 2 (`MIN_GRANT_OFF`) switches B0's minimum grant off, on 10 of the spare cells that B0 left.
+`dba_sched` is the upstream bandwidth scheduler of one 50G-PON OLT port. It takes DBRu reports for 1,024 T-CONTs, orders them by deadline in a pipelined 1,023-entry heap, and streams a map of up to 256 allocations to the framer each frame. It is one flat ASAP7 block with 15 SRAM macros, used eight times on the chip. Revision A0 runs at 850 MHz, and revision B0 changes it in metal only on A0's spare cells (both release 1.0). The 1.0 GHz grade `dba_sched-g1000` (release 1.1) is B0's function laid out afresh in A0's outline and pins. The compact derivative `dba_sched-compact` (release 1.2) is B0's function at 850 MHz in a die 22% smaller. The six-level derivative `dba_sched-f6` (release 1.3) is B0's function with `FLOP_LEVELS` 6, which puts heap level 6 in two `fakeram_32x46` macros (17 macros), in a die of 18,622 um2 (limit 19,000) at 1.6:1 and 70% starting utilization. Revision C0 is a second metal-only respin on B0's routed database: `CTRL` bit 2 (`MIN_GRANT_OFF`) switches B0's minimum grant off, on 10 of the spare cells that B0 left (release 1.4).
 
 ![Routed layout of A0](doc/layout.png)
 
@@ -13,8 +13,8 @@ A figure comes from its column's run unless its cell names another. B0 keeps eve
 | Target | A0 | B0 | C0 | Grade | Compact | Six-level |
 |---|---|---|---|---|---|---|
 | Commit, run | `f9885ce`, 012 | `f9885ce`, 012 | layout `62086a1` (025), `f13519b`, 026 | `c7ae4bc`, 015 | `857ecdc`, 017 | `1f9da31`, 021 |
-| Release, commit, run | 1.0, `f9885ce`, 012 | 1.0, `f9885ce`, 012 | not yet released | 1.1, `c5f466c`, 016 | 1.2, `2d59145`, 019 | 1.3, `8a169e8`, 024 |
-| `SIGNOFF PASS`, also `--release` | 29 passed, lock not applicable (012), 30 (016, 019, 024) | 30 (012), 31 (016, 019, 024) | 31 with `--release`, lock applied (026), not in a release | 30, lock applied (016, 019, 024) | 29 (017), 30 (019, 024) | 29 (021), 30 (024); not signed off, two own aims missed |
+| Release, commit, run | 1.0, `f9885ce`, 012; 1.4, `7a1325d`, 028 | 1.0, `f9885ce`, 012; 1.4, `7a1325d`, 028 | 1.4, `7a1325d`, 028 | 1.1, `c5f466c`, 016; 1.4, 028 | 1.2, `2d59145`, 019; 1.4, 028 | 1.3, `8a169e8`, 024; 1.4, 028 |
+| `SIGNOFF PASS`, also `--release` | 29 passed, lock not applicable (012), 30 (016, 019, 024, 028) | 30 (012), 31 (016, 019, 024, 028) | 31 with `--release`, lock applied (026, 028) | 30, lock applied (016, 019, 024, 028) | 29 (017), 30 (019, 024, 028) | 29 (021), 30 (024, 028); not signed off, two own aims missed |
 | Core clock at SS, 0.63 V, 100 C | 1,176 ps | 1,176 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps |
 | Setup slack SS, >= 0 (35 ps, 5% OCV) | +111.9 ps | +112.4 ps | +112.3 ps | +78.9 ps | +165.6 ps | +198.5 ps |
 | Setup slack FF | +335.1 ps (016) | +334.1 ps (016) | +333.8 ps | +205.3 ps (016) | not recorded | +358.3 ps |
@@ -46,15 +46,13 @@ Each level has 1,100 spare cells. The integration notes give each level's views,
 
 Closed:
 
-- Releases 1.0 to 1.3, listed in the runs record (section "Releases"). Release 1.3 (run 024, clean checkout of `8a169e8`, `--release`): `SIGNOFF PASS` on all five levels, own checks 44 passed, 0 failed, 1 pending. A0, B0, the grade and the compact derivative are signed off, with their layouts byte-for-byte those of release 1.2. `signoff/pending` holds only the six-level derivative's two aims.
+- Releases 1.0 to 1.4, listed in the runs record (section "Releases"). Release 1.4 (run 028, clean checkout of `7a1325d`, `--release`, then `make handover`): `SIGNOFF PASS` on all six levels, own checks 56 passed, 0 failed, 1 pending. A0, B0, C0, the grade and the compact derivative are signed off. The layouts and netlists of the five earlier levels are byte-for-byte those of release 1.3, and C0's those of run 026. `signoff/pending` holds only the six-level derivative's two aims.
 - The specification, design review table, RTL, bench, constraints, layout flow to GDS, hand-off views and own checks.
 - B0's late-flag checks pass on its RTL and netlists and fail on faulty RTL (runs 011, 012).
 - The RTL of commit a031b57 is frozen. A change needs a reason from a report, a review or a failing test. B0's changes are patches in `eco/b0/`, C0's in `eco/c0/`.
-- Revision C0 (runs 025, 026): the metal change on B0's routed database (10 spare cells, none of B0's, B0's NAND2 freed), both proofs EQUIVALENT and their bad cases not passing, the layer XOR against A0 and B0 clean below M1, 17 bench tests in both simulators, and `SIGNOFF PASS dba_sched-c0: 31 passed` with `--release` on its own (run 026). C0 is not part of a release yet.
+- Revision C0 (runs 025, 026, released in 028): the metal change on B0's routed database (10 spare cells, none of B0's, B0's NAND2 freed), both proofs EQUIVALENT and their bad cases not passing, the layer XOR against A0 and B0 clean below M1, 17 bench tests in both simulators, and `SIGNOFF PASS dba_sched-c0: 31 passed` with `--release` (runs 026 and 028).
 
 Open:
-
-- Release 1.4 (all six levels from an empty build with `--release`, then `make handover`) has not been run. C0 has been judged on its own in the working build only (run 026).
 
 - The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin (the least favourable of three, run 010), or give its own. The grade's drop rests on the bumps at (150, 0) and (150, 50) um.
 - IR holds 3% on every level when the bump rows lie on the die's south edge (dy = 0 or 50 um), so each copy's south edge must lie on a bump row. At other phases A0, the grade and the compact derivative exceed 3% on one rail by up to 0.35% (run 018), and the six-level derivative by up to 0.66% (VSS 3.66%, run 022). The compact derivative misses its aim of 3% at every phase by up to 0.13%. The six-level derivative has no such aim.
