@@ -83,8 +83,9 @@ verdict() {
 
 # Every group runs about 4 threads, 28 in all: the flow's NUM_CORES, the
 # simulators, the XOR and the proofs are pinned at 4. A0's detailed route
-# (8 threads), the two bench builds of b0-late-check-fails and of
-# c0-bench-check-fails (2 x 4) are short peaks above that. The XOR keeps
+# (8 threads) and the two bench builds of each of b0-late-check-fails,
+# c0-bench-copy-check-fails and c0-bench-bit-check-fails (2 x 4) are short
+# peaks above that. The XOR keeps
 # about one core busy, so C0's two run side by side.
 
 # A0's layout to the XOR of both revisions, the longest chain
@@ -208,19 +209,21 @@ group_f6() {
 
 # Revision C0's synthesis and proof first, since C0's layout proof waits for
 # them, then its bench and lock checks on its configuration and the checks
-# that must fail on faulty copies of its RTL. The proof's bad case with the
+# that must fail on two faulty copies of its RTL. The proof's bad case with the
 # bit behind the clock gate runs in the group f6.
 group_c0-bench() {
   step c0-synthesis make c0-synth
   step c0-synthesis-proof make c0-equiv-synth
   step c0-bench verdict build/ci/c0-bench.log \
     signoff run signoff/dba_sched_c0.toml --only lock,design,bench --out build/signoff/ci-c0-bench
-  step c0-bench-check-fails make -j2 c0-bench-bad
+  step c0-bench-copy-check-fails make -j2 c0-bench-bad-copy_live c0-bench-bad-copy_late
   step c0-paths-check-fails make c0-paths-bad
 }
 
 # Revision C0's metal change on B0's layout, both XORs side by side, the
-# layout proof, the spare list, the changed paths and the netlist benches
+# layout proof, the spare list, the changed paths and the netlist benches,
+# then two of the four faulty RTL copies of C0's bench (the other two run
+# in the group c0-bench)
 group_c0-layout() {
   needs b0-layout
   step c0-layout make c0-eco-gds
@@ -235,6 +238,9 @@ group_c0-layout() {
   needs b0-layout c0-synthesis
   step c0-layout-proof make c0-equiv
   step c0-rename-check-fails make c0-rename-bad
+
+  needs
+  step c0-bench-bit-check-fails make -j2 c0-bench-bad-strobe c0-bench-bad-always_off
 }
 
 # List every group's steps
