@@ -246,6 +246,14 @@ commit it ran on.
      - 0
      - 0
      - as recorded
+   * - `029 <029-ci-order.rst>`_
+     - CI with C0's steps reordered and split, 84 steps (878 s idle)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
 
 Releases
 --------

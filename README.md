@@ -87,4 +87,4 @@ The machine's `signoff` command is the project's sign-off and a tool the project
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make handover` | Every level's databases, views and proofs in `build/handover/` |
 
-`make ci` runs sign-off's bench, design and lock checks with coverage and mutants. For each level it runs synthesis and the layout flow through placement (for B0 the metal change on the routed A0, for C0 on B0's), the proofs, `signoff run --early` and the own checks, each own check also on its bad input. The 83 steps run in seven groups side by side, with logs in `build/ci/`. They passed in 1,248 s on an idle machine (run 027), the longest group being C0's bench and its bad cases. The whole sign-off is not part of it. `build/` is never committed.
+`make ci` runs sign-off's bench, design and lock checks with coverage and mutants. For each level it runs synthesis and the layout flow through placement (for B0 the metal change on the routed A0, for C0 on B0's), the proofs, `signoff run --early` and the own checks, each own check also on its bad input. The 84 steps run in seven groups side by side, with logs in `build/ci/`. They passed in 878 s on an idle machine (run 029, commit 46b9c29), the longest group being C0's layout checks. The whole sign-off is not part of it. `build/` is never committed.
