@@ -164,8 +164,8 @@ Resets and test
 
 ``rst_n`` and ``presetn`` assert asynchronously and are released through
 two-flop synchronizers inside the block; the chip needs no synchronizer of
-its own. ``test_mode`` high bypasses both synchronizers and must be low in
-function. ``scan_en`` selects shift. Eight chains: ``scan_in[0:6]`` to
+its own. ``test_mode`` high holds both synchronized resets inactive and must
+be low in function. ``scan_en`` selects shift. Eight chains: ``scan_in[0:6]`` to
 ``scan_out[0:6]`` shift on ``clk``, ``scan_in[7]`` to ``scan_out[7]`` on
 ``pclk``, at 100 MHz. The chains are stitched by placement from flip-flops
 with an inverted output only, so a chain with an odd number of inversions

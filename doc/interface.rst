@@ -206,6 +206,9 @@ following happens in each frame, in this order.
 3. Reports are taken (see `Reports`_).
 4. At the edge ``CUTOFF`` cycles after the ``frame_sync`` edge, the report
    cutoff occurs, and a map is built from the heap (see `Map building`_).
+   The cutoff is taken once a frame, at the first edge at which ``CUTOFF``
+   or more cycles have passed since the ``frame_sync`` edge. If ``ENABLE``
+   is clear at that edge, the frame has no cutoff.
 5. Once complete, the map is streamed on the allocation link.
 
 While ``CTRL.ENABLE`` is clear, ``now`` still counts frames and each frame's
@@ -213,8 +216,9 @@ sweep still clears ``inflight[p]``, but no credit is added, nothing is
 inserted and no cutoff is taken. Reports are still processed.
 
 Software must keep ``CUTOFF`` at 2,400 or more and the frame at least
-``CUTOFF`` + 700 cycles long. Under these rules the sweep has ended before
-the cutoff, and the map has closed before the next ``frame_sync``. If the
+``CUTOFF`` + 700 cycles long. Under these rules and with no entries of
+disabled T-CONTs in the heap, the sweep has ended before the cutoff, and the
+map has closed before the next ``frame_sync``. If the
 sweep has not ended, the cutoff waits for it. If a map is still being built
 at ``frame_sync``, the sweep waits for it to close.
 
@@ -246,14 +250,21 @@ A report for T-CONT *i* with *b* bytes is processed as follows.
 
 If the heap already holds 1,023 entries, the insert waits until a map has
 freed a slot, and no further report is accepted until it has entered the heap.
-Nothing is dropped.
+Nothing is dropped. An insert that waits at a full heap keeps waiting while
+``ENABLE`` is clear, and reports stay held off until ``ENABLE`` is set and a
+map frees a slot.
 
 ``rpt_ready`` is low from the ``frame_sync`` edge until the sweep ends, and
 from the cutoff edge until the map closes. A report accepted at the
-``frame_sync`` edge, or before it, is processed before the sweep. A report
+``frame_sync`` edge, or before it, is processed before the sweep. One
+accepted at that edge or in the 8 cycles before it may take its deadline and
+its live in-flight total from either frame. A report
 accepted at the cutoff edge, or before it, is processed before the map, and
 its insert (if any) is in the heap before the first entry of the map is
 popped, unless it waits at a full heap.
+
+Intake takes a report every 7 or 8 cycles, and a dropped report every 3 or
+4, while ``rpt_valid`` is held high and no window access holds the memories.
 
 Credit sweep
 ~~~~~~~~~~~~
@@ -332,12 +343,14 @@ A split leaves ``left`` = 0, so the next popped entry of an enabled T-CONT
 closes the map by step 5. The entry of a split goes back into the heap with
 the splitter's next pop, as one pop and reinsert at the root, or after the
 close if no pop follows. If it is popped again in the same map, it closes the
-map unchanged. The map's contents and the heap after it therefore do not
-depend on when the entry goes back.
+map unchanged. The map's contents therefore do not depend on when the entry
+goes back. Entries of disabled T-CONTs that follow it in heap order may be
+dropped in this map or stay in the heap.
 
 Each map's allocations fill one map buffer. The map is streamed once it has
 closed, from the oldest complete buffer, after the previous map's last beat.
-A buffer is free again once its last beat is transferred. Maps are streamed
+A buffer is free again once its last beat is transferred. A last beat
+transferred at the cutoff edge frees its buffer for that cutoff. Maps are streamed
 in the order of their cutoffs.
 
 Timing at the allocation link
@@ -402,16 +415,17 @@ than ``ID`` and the window contents are reset by ``rst_n``.
      - ``DROP_COUNT``
      - RO, clear on write
      - Bits 15:0, reports dropped for an index of 1,024 or more, saturating.
-       Any write clears it.
+       Any write clears it, whatever ``apb_pstrb`` holds.
    * - 0x001C
      - ``SKIP_COUNT``
      - RO, clear on write
      - Bits 15:0, cutoffs skipped because no map buffer was free,
-       saturating. Any write clears it.
+       saturating. Any write clears it, whatever ``apb_pstrb`` holds.
    * - 0x0020
      - ``MAP_COUNT``
      - RO, clear on write
-     - Bits 15:0, maps built, wrapping. Any write clears it.
+     - Bits 15:0, maps built, empty ones too, each counted when it closes,
+       wrapping. Any write clears it, whatever ``apb_pstrb`` holds.
    * - 0x0024
      - ``TIME``
      - RW
@@ -490,7 +504,8 @@ The core returns to its reset state: registers take their reset values, the
 heap is emptied, the map buffers are released, and the T-CONT state words are
 cleared by a sweep of about 260 cycles after ``rst_n`` is released. During
 reset and this sweep ``rpt_ready`` and ``map_valid`` are low and
-``STATUS.INIT_DONE`` reads 0. A map that was being streamed is cut off, and
+``STATUS.INIT_DONE`` reads 0. ``frame_sync`` is ignored during reset and the
+memory clear. A map that was being streamed is cut off, and
 the framer must discard a map whose ``map_last`` it has not seen. The
 configuration and the burst table keep their contents.
 
@@ -500,8 +515,8 @@ its memories, and then completes. A write that the core had already made
 before the reset is made again. Every write of this interface is
 idempotent, so this is harmless. A read returns the value after the reset.
 There is one exception. If the core had made the access and already lowered
-its acknowledgement when ``rst_n`` asserted, which is a window of about two
-``pclk`` cycles at the end of the transfer, the access completes with its
+its acknowledgement when ``rst_n`` asserted, which is a window of three to
+four ``pclk`` cycles at the end of the transfer, the access completes with its
 result from before the reset, and a write is then undone by the reset.
 
 ``presetn`` alone
@@ -514,6 +529,9 @@ transfer never completes. The first access after ``presetn`` is released
 waits until the core has finished with the abandoned one.
 
 An access in the first cycle after either reset ends is served normally.
+
+If ``rst_n`` and ``presetn`` assert together, an access in flight is
+abandoned and its write may be lost.
 
 Scan
 ----

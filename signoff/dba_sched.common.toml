@@ -44,7 +44,7 @@ reason = "asynchronous resets, released through two-flop reset synchronizers"
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift"
+reason = "test_mode holds the reset synchronizers' outputs inactive in shift"
 
 [[crossing]]
 scheme = "synchroniser"
