@@ -317,8 +317,8 @@ popped entry of T-CONT *i* is handled as follows.
 2. ``ovh`` = ``overhead[onu]`` if ``onu`` differs from the previous
    allocation's ONU or this is the map's first allocation, else 0.
 3. ``avail`` = ``left`` - ``ovh``, as a signed number.
-4. ``request`` = 1 if ``backlog`` = 0 (a status allocation), else
-   min(``backlog``, ``credit``).
+4. ``request`` = 1 if ``backlog`` = 0 or ``credit`` = 0 (a status
+   allocation), else min(``backlog``, ``credit``).
 5. If ``avail`` < 1, the entry is put back into the heap unchanged and the
    map closes.
 6. Otherwise ``grant`` = min(``request``, ``avail``). The allocation is

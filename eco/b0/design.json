@@ -69,8 +69,8 @@
       "+test=fullheap",
       "+test=wrap",
       "+test=regs",
-      "+test=poll",
-      "+test=late"
+      "+test=late",
+      "+test=poll,enable_clear,zero_credit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,7 +65,7 @@
  
    logic [255:0] cfg_rdata;
    logic [255:0] st_rdata;
-@@ -318,7 +319,8 @@
+@@ -319,7 +320,8 @@
      .bt_rdata     (bt_rdata),
      .alloc_valid  (alloc_valid),
      .alloc_data   (alloc_data),
@@ -75,7 +75,7 @@
    );
  
    // Map builder
-@@ -455,6 +457,7 @@
+@@ -456,6 +458,7 @@
      .heap_count   (heap_count),
      .heap_full    (heap_full),
      .init_done    (init_done),
@@ -138,7 +138,7 @@
    // Read configuration and state
    assign issue_bank = issue_tail[7:6];
    assign issue_row  = issue_tail[15:8];
-@@ -385,10 +394,11 @@
+@@ -386,10 +395,11 @@
    end
  
    // Test the available words

@@ -61,7 +61,7 @@
        left = capacity;
        cursor = start_time;
        previous_onu = -1;
-@@ -300,6 +319,18 @@
+@@ -301,6 +320,18 @@
          entry = heap.pop_front();
          i = entry[9:0];
  
@@ -80,16 +80,16 @@
          // Drop a disabled T-CONT
          need_enable(i, "pop");
          if (!tcont_enabled(i)) begin
-@@ -314,7 +345,7 @@
-         ovh = burst ? int'(overhead(onu)) : 0;
+@@ -316,7 +347,7 @@
          avail = left - ovh;
-         request = (backlog[i] == 0) ? 1 : ((backlog[i] < 14'(credit[i])) ? int'(backlog[i]) : int'(credit[i]));
+         status = (backlog[i] == 0 || credit[i] == 0);
+         request = status ? 1 : ((backlog[i] < 14'(credit[i])) ? int'(backlog[i]) : int'(credit[i]));
 -        if (avail < 1) begin
 +        if (avail < 1 || (request > avail && avail < MIN_SPLIT)) begin
            heap_insert(entry);
            break;
          end
-@@ -346,6 +377,7 @@
+@@ -348,6 +379,7 @@
          end
        end
  
@@ -97,7 +97,7 @@
        if (count == 0) beats.push_back(64'h1);
        maps.push_back(beats);
        buffers_held++;
-@@ -446,7 +478,7 @@
+@@ -448,7 +480,7 @@
            poll_enable = value[1];
            poll_shift = value[11:8];
          end
@@ -106,7 +106,7 @@
          16'h000C: cutoff = 17'(merge(32'(cutoff), data, strb));
          16'h0010: capacity = 16'(merge(32'(capacity), data, strb));
          16'h0014: start_time = 16'(merge(32'(start_time), data, strb));
-@@ -494,7 +526,7 @@
+@@ -496,7 +528,7 @@
        case (a)
          16'h0000: data = ID_VALUE;
          16'h0004: data = ctrl_value();
@@ -125,7 +125,7 @@
  
    localparam bit [15:0] ADDR_ID = 16'h0000;
    localparam bit [15:0] ADDR_CTRL = 16'h0004;
-@@ -166,6 +167,21 @@
+@@ -174,6 +175,21 @@
    int apb_accesses = 0;
    bit verbose_maps = 1'b1;
  
@@ -147,7 +147,7 @@
    // Drive the report link from a queue
    typedef struct {
      bit [15:0] index;
-@@ -234,6 +250,12 @@
+@@ -242,6 +258,12 @@
      end
      if ($isunknown({rpt_ready, map_valid})) fail("rpt_ready or map_valid unknown");
  
@@ -160,7 +160,7 @@
      // Expect the report link held for the sweep and the map
      if (cycle == sweep_check_cycle && rpt_ready !== 1'b0) fail("rpt_ready high in the cycle after frame_sync");
      if (cycle == hold_check_cycle && rpt_ready !== 1'b0) fail("rpt_ready high in the cycle after a cutoff");
-@@ -268,6 +290,7 @@
+@@ -276,6 +298,7 @@
        return;
      end
      if (result < 0) return;
@@ -168,7 +168,7 @@
      map_info.push_back('{result, cycle, held == 0});
      maps_built++;
      hold_check_cycle = cycle + 1;
-@@ -275,6 +298,49 @@
+@@ -283,6 +306,49 @@
      if (result == MAP_ALLOCS) full_maps++;
    endfunction
  
@@ -218,7 +218,7 @@
    function automatic void map_edge();
      bit [63:0] expected;
      bit expected_last;
-@@ -352,6 +418,10 @@
+@@ -360,6 +426,10 @@
        frame_cycle = -1000000;
        sweep_check_cycle = -1;
        hold_check_cycle = -1;
@@ -229,7 +229,7 @@
        core_resets++;
      end
    end
-@@ -434,10 +504,16 @@
+@@ -447,10 +517,16 @@
      bit err;
      bit done;
      bit expected_err;
@@ -246,7 +246,7 @@
    endtask
  
    task automatic reg_read_check(bit [15:0] address);
-@@ -447,9 +523,23 @@
+@@ -460,9 +536,23 @@
      bit [31:0] expected;
      bit expected_err;
      bit known;
@@ -270,8 +270,8 @@
      if (err !== expected_err) fail($sformatf("APB read of %h: pslverr %b, expected %b", address, err, expected_err));
      if (known && rdata !== expected) fail($sformatf("APB read of %h: got %h, expected %h", address, rdata, expected));
    endtask
-@@ -1499,6 +1589,417 @@
-     if (model.status_allocations == 0) fail("no poll was made");
+@@ -1687,6 +1777,417 @@
+     if (model.status_allocations != 1) fail($sformatf("bench: %0d status allocations, planned 1", model.status_allocations));
    endtask
  
 +  // Wait until no map can still change the late flag
@@ -688,20 +688,41 @@
    task automatic run_test(string test);
      case (test)
        "workload": run_workload();
-@@ -1512,6 +2013,7 @@
-       "wrap": run_wrap();
-       "regs": run_regs();
+@@ -1702,6 +2203,7 @@
        "poll": run_poll();
+       "enable_clear": run_enable_clear();
+       "zero_credit": run_zero_credit();
 +      "late": run_late();
        default: fail($sformatf("unknown test %s", test));
      endcase
    endtask
-@@ -1538,6 +2040,8 @@
-                cycle, frames, reports_accepted, maps_checked, empty_maps, full_maps, beats_checked, skipped, apb_accesses);
+@@ -1810,8 +2312,20 @@
+     apb_resets = 0;
+     apb_accesses = 0;
+     verbose_maps = 1'b1;
++    late_known = 1'b1;
++    late_window = 1'b0;
++    late_window_last = 1'b0;
++    late_window_cutoff = 0;
++    late_settle_cycle = -1;
++    late_windows = 0;
++    late_clear_pending = 1'b0;
++    late_clear_cycle = 0;
++    late_reads_checked = 0;
++    late_reads_masked = 0;
+     report_pause = 1'b0;
+     report_idle = 0;
++    meet_phase = -1;
++    meet_frames = 0;
+     beats_taken.delete();
+   endtask
+ 
+@@ -1848,6 +2362,8 @@
+                skipped, apb_accesses);
        $display("%0d allocations, %0d status, %0d splits, %0d core resets, %0d APB resets",
                 model.allocations, model.status_allocations, model.splits, core_resets, apb_resets);
 +      $display("%0d late pops, STATUS reads judged on LATE %0d, not judged %0d, %0d meet frames",
 +               model.late_pops, late_reads_checked, late_reads_masked, meet_frames);
-       $display("BENCH PASS");
+       if (tests.size() > 1) $display("dba_sched_tb: test %s passed, %0d of %0d", tests[t], t + 1, tests.size());
      end
-     $finish;
+     if (!failed) $display("BENCH PASS");

@@ -69,7 +69,7 @@
       "+test=wrap",
       "+test=late",
       "+test=minoff_regs,regs,minoff_reset,reset_apb",
-      "+test=fit_small,poll",
+      "+test=fit_small,poll,enable_clear,zero_credit",
       "+test=minoff_switch,minoff"
     ]
   },

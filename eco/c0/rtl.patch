@@ -46,7 +46,7 @@
    logic [3:0]   poll_shift;
    logic [16:0]  cutoff;
    logic [15:0]  capacity;
-@@ -293,6 +294,7 @@
+@@ -294,6 +295,7 @@
      .now          (now),
      .capacity     (capacity),
      .start        (start),
@@ -54,7 +54,7 @@
      .heap_valid   (split_valid),
      .heap_op      (split_op),
      .heap_entry   (split_entry),
-@@ -444,6 +446,7 @@
+@@ -445,6 +447,7 @@
      .ack_err      (ack_err),
      .enable       (enable),
      .poll_enable  (poll_enable),
@@ -80,7 +80,7 @@
    logic [16:0]  spare;
    logic         fits;
    logic [11:0]  grant_size;
-@@ -397,7 +399,9 @@
+@@ -398,7 +400,9 @@
    // Keep this the loop's only test of avail. A split whose grant would be
    // under the minimum counts as short, so the entry goes back whole and the
    // map closes through stop.
@@ -91,7 +91,7 @@
    assign avail_short = grant_avail[16] | (grant_avail[15:0] == 16'd0) | split_short;
  
    // Grant the request or split it
-@@ -420,6 +424,14 @@
+@@ -421,6 +425,14 @@
    assign give_back = (grant_valid & ~open_q) | stop;
    assign hold_back = split;
  

@@ -43,16 +43,16 @@
        map_late_any = 1'b0;
        map_late_last = 1'b0;
        left = capacity;
-@@ -345,7 +353,7 @@
-         ovh = burst ? int'(overhead(onu)) : 0;
+@@ -347,7 +355,7 @@
          avail = left - ovh;
-         request = (backlog[i] == 0) ? 1 : ((backlog[i] < 14'(credit[i])) ? int'(backlog[i]) : int'(credit[i]));
+         status = (backlog[i] == 0 || credit[i] == 0);
+         request = status ? 1 : ((backlog[i] < 14'(credit[i])) ? int'(backlog[i]) : int'(credit[i]));
 -        if (avail < 1 || (request > avail && avail < MIN_SPLIT)) begin
 +        if (avail < 1 || (!map_min_grant_off && request > avail && avail < MIN_SPLIT)) begin
            heap_insert(entry);
            break;
          end
-@@ -371,6 +379,7 @@
+@@ -373,6 +381,7 @@
            if (grant < request) begin
              heap_insert(entry);
              splits++;
@@ -60,7 +60,7 @@
            end else begin
              queued[i] = 1'b0;
            end
-@@ -424,6 +433,21 @@
+@@ -426,6 +435,21 @@
        end
      endfunction
  
@@ -82,7 +82,7 @@
      // Free the oldest map's buffer after its last beat
      function void map_streamed();
        if (maps.size() == 0) error("model: map released with none pending");
-@@ -445,7 +469,7 @@
+@@ -447,7 +471,7 @@
      endfunction
  
      function bit [31:0] ctrl_value();
@@ -91,7 +91,7 @@
      endfunction
  
      // Make an APB write in the core and return pslverr
-@@ -476,6 +500,7 @@
+@@ -478,6 +502,7 @@
            value = merge(ctrl_value(), data, strb);
            enable = value[0];
            poll_enable = value[1];
@@ -101,26 +101,7 @@
          16'h0008: if (strb[1] && data[8]) late = 1'b0;
 --- a/tb/dba_sched_tb.sv
 +++ b/tb/dba_sched_tb.sv
-@@ -97,8 +97,16 @@
-   // Draw pseudo-random numbers, the same in every simulator. Each process
-   // has its own stream (0 scenario, 1 report link, 2 map_ready, 3 APB), so
-   // that the order in which a simulator runs them changes nothing.
--  bit [63:0] random_state [4] = '{64'h9E37_79B9_7F4A_7C15, 64'hD1B5_4A32_D192_ED03,
--                                  64'h8CB9_2BA7_2F3D_8DD7, 64'hABC9_8388_FB8F_AC03};
-+  localparam bit [63:0] RANDOM_START [4] = '{64'h9E37_79B9_7F4A_7C15, 64'hD1B5_4A32_D192_ED03,
-+                                             64'h8CB9_2BA7_2F3D_8DD7, 64'hABC9_8388_FB8F_AC03};
-+  bit [63:0] random_state [4] = RANDOM_START;
-+
-+  function automatic void seed_streams(int seed);
-+    foreach (random_state[k]) begin
-+      random_state[k] = RANDOM_START[k] ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
-+      void'(random_word(k));
-+    end
-+  endfunction
- 
-   function automatic int unsigned random_word(int stream = 0);
-     random_state[stream] ^= random_state[stream] << 13;
-@@ -141,10 +149,12 @@
+@@ -149,10 +149,12 @@
      int allocations;
      longint cutoff;
      bit previous_streamed;
@@ -133,7 +114,7 @@
    bit front_started = 1'b0;
    bit front_ready_dropped = 1'b0;
    longint front_first_cycle = 0;
-@@ -233,6 +243,9 @@
+@@ -241,6 +243,9 @@
      return model.enable ? frame_cycle + longint'(model.cutoff) : -1;
    endfunction
  
@@ -143,7 +124,7 @@
    // Check every event of the core clock, in the interface document's order
    always @(posedge clk) begin
      cycle <= cycle + 1;
-@@ -267,8 +280,10 @@
+@@ -275,8 +280,10 @@
        last_accept_cycle = cycle;
      end
      if (frame_sync) frame_edge();
@@ -156,7 +137,7 @@
      if (model.errors.size() > 0) fail(model.errors[0]);
    endfunction
  
-@@ -279,7 +294,7 @@
+@@ -287,7 +294,7 @@
      sweep_check_cycle = cycle + 1;
    endfunction
  
@@ -165,7 +146,7 @@
      int held;
      int result;
      held = model.buffers_held;
-@@ -291,9 +306,9 @@
+@@ -299,9 +306,9 @@
      end
      if (result < 0) return;
      if (model.map_late_any) late_window_open();
@@ -177,7 +158,7 @@
      if (result == 0) empty_maps++;
      if (result == MAP_ALLOCS) full_maps++;
    endfunction
-@@ -341,6 +356,10 @@
+@@ -349,6 +356,10 @@
      return {address[15:2], 2'b00} == ADDR_STATUS;
    endfunction
  
@@ -188,7 +169,7 @@
    function automatic void map_edge();
      bit [63:0] expected;
      bit expected_last;
-@@ -387,10 +406,11 @@
+@@ -395,10 +406,11 @@
      expected = model.maps[0][beat_index];
      expected_last = (beat_index == model.maps[0].size() - 1);
      if (map_data !== expected)
@@ -202,26 +183,7 @@
      beats_checked++;
      beat_index++;
      if (expected_last) begin
-@@ -440,6 +460,9 @@
-     end
-   end
- 
-+  // Words of the configuration and the burst table written since power-on
-+  bit memory_written [bit [15:0]];
-+
-   // APB requester. Signals change on the falling edge of pclk, away from
-   // the edge that samples them. presetn abandons the access, which then
-   // returns done = 0.
-@@ -457,6 +480,8 @@
- 
-     // Drive the setup phase
-     @(negedge pclk);
-+    if (write && address >= CONFIG_BASE && (address < STATE_BASE || address >= BURST_BASE))
-+      memory_written[{address[15:2], 2'b00}] = 1'b1;
-     apb_paddr = address;
-     apb_pwrite = write;
-     apb_pwdata = write ? data : random_word(3);
-@@ -2000,6 +2025,656 @@
+@@ -2188,6 +2200,656 @@
      check_late(1'b0, "the directed checks");
    endtask
  
@@ -878,9 +840,9 @@
    task automatic run_test(string test);
      case (test)
        "workload": run_workload();
-@@ -2014,36 +2689,184 @@
-       "regs": run_regs();
-       "poll": run_poll();
+@@ -2204,6 +2866,11 @@
+       "enable_clear": run_enable_clear();
+       "zero_credit": run_zero_credit();
        "late": run_late();
 +      "minoff": run_minoff();
 +      "minoff_switch": run_minoff_switch();
@@ -890,131 +852,26 @@
        default: fail($sformatf("unknown test %s", test));
      endcase
    endtask
- 
--  // Stop a run that hangs
--  initial begin
--    repeat (400000) @(posedge clk);
--    fail("watchdog: run did not finish in 400,000 cycles");
-+  // Stop a test that hangs
-+  longint test_start_cycle = 0;
-+
-+  initial forever begin
-+    @(posedge clk);
-+    if (cycle - test_start_cycle >= 400000) fail("watchdog: run did not finish in 400,000 cycles");
-   end
- 
-+  // Least common multiple of two periods in ps
-+  function automatic longint common_period_ps(longint a, longint b);
-+    longint x;
-+    longint y;
-+    longint t;
-+    x = a;
-+    y = b;
-+    while (y != 0) begin
-+      t = x % y;
-+      x = y;
-+      y = t;
-+    end
-+    return a / x * b;
-+  endfunction
-+
-+  // Return the design, the bench and the model to power-on between the tests
-+  // of a list
-+  task automatic restart_bench(int seed);
-+    bit [31:0] rdata;
-+    bit err;
-+    bit done;
-+    int waited;
-+    longint align_ps;
-+    longint now_ps;
-+
-+    // Let the last report go and stop judging
-+    report_pause = 1'b1;
-+    report_queue.delete();
+@@ -2244,6 +2911,7 @@
+     // Let the last report go and stop judging
+     report_pause = 1'b1;
+     report_queue.delete();
 +    cutoff_held = 1'b0;
-+    map_ready_mode = 0;
-+    waited = 0;
-+    while (rpt_valid === 1'b1 && waited < 4000) begin
-+      @(posedge clk);
-+      waited++;
-+    end
-+    if (rpt_valid === 1'b1) fail("bench: a report still offered at the end of a test");
-+    checks_on = 1'b0;
-+    $display("%0d: restarting the bench", cycle);
-+
-+    // Clear every word of the configuration and the burst table that was
-+    // written. rst_n keeps both, and a test must find them as at power-on.
-+    rst_n = 1'b0;
-+    repeat (8) @(posedge clk);
-+    #0.37;
-+    rst_n = 1'b1;
-+    wait_init();
-+    foreach (memory_written[address]) begin
-+      apb_access(1'b1, address, 32'h0, 4'hF, rdata, err, done);
-+      if (!done) fail($sformatf("bench: clearing %h after a test failed", address));
-+    end
-+    $display("%0d: %0d words of the configuration and the burst table cleared", cycle, memory_written.size());
-+    memory_written.delete();
-+
-+    // Hold both resets, then wait for the clocks to stand as at time 0
-+    rst_n = 1'b0;
-+    presetn = 1'b0;
-+    frame_sync = 1'b0;
-+    apb_idle();
-+    apb_paddr = '0;
-+    apb_pwrite = 1'b0;
-+    apb_pwdata = '0;
-+    apb_pstrb = '0;
-+    apb_pprot = '0;
-+    repeat (4) @(posedge pclk);
-+    align_ps = common_period_ps(2 * longint'(clk_period_ns * 500.0), 2 * longint'(pclk_period_ns * 500.0));
-+    now_ps = longint'($realtime * 1000.0);
-+    #(real'(align_ps - now_ps % align_ps) / 1000.0);
-+
-+    // Restart the model and the bench's bookkeeping
-+    model = new();
-+    seed_streams(seed);
-+    test_start_cycle = cycle;
-+    frame_cycle = -1000000;
-+    sweep_check_cycle = -1;
-+    hold_check_cycle = -1;
-+    release_cycle = 0;
-+    last_accept_cycle = -1000000;
-+    map_info.delete();
-+    beat_index = 0;
+     map_ready_mode = 0;
+     waited = 0;
+     while (rpt_valid === 1'b1 && waited < 4000) begin
+@@ -2294,6 +2962,7 @@
+     last_accept_cycle = -1000000;
+     map_info.delete();
+     beat_index = 0;
 +    map_note = "";
-+    front_started = 1'b0;
-+    front_ready_dropped = 1'b0;
-+    front_first_cycle = 0;
-+    hold_pending = 1'b0;
-+    frames = 0;
-+    reports_accepted = 0;
-+    maps_built = 0;
-+    maps_checked = 0;
-+    beats_checked = 0;
-+    skipped = 0;
-+    empty_maps = 0;
-+    full_maps = 0;
-+    measured_maps = 0;
-+    max_map_cycles = -1;
-+    core_resets = 0;
-+    apb_resets = 0;
-+    apb_accesses = 0;
-+    verbose_maps = 1'b1;
-+    late_known = 1'b1;
-+    late_window = 1'b0;
-+    late_window_last = 1'b0;
-+    late_window_cutoff = 0;
-+    late_settle_cycle = -1;
-+    late_windows = 0;
-+    late_clear_pending = 1'b0;
-+    late_clear_cycle = 0;
-+    late_reads_checked = 0;
-+    late_reads_masked = 0;
-+    report_pause = 1'b0;
-+    report_idle = 0;
-+    meet_phase = -1;
-+    meet_frames = 0;
+     front_started = 1'b0;
+     front_ready_dropped = 1'b0;
+     front_first_cycle = 0;
+@@ -2326,6 +2995,15 @@
+     report_idle = 0;
+     meet_phase = -1;
+     meet_frames = 0;
 +    rule_kind = RULE_OVER;
 +    rule_at = -1;
 +    rule_avail = 0;
@@ -1024,56 +881,6 @@
 +    rule_maps = 0;
 +    switch_phase = -1;
 +    switch_frames = 0;
-+  endtask
-+
-+  // Run one test, or a list of them separated by commas, each from power-on
-   initial begin
--    string test;
-+    string list;
-+    string tests [$];
-     int seed;
--    if (!$value$plusargs("test=%s", test)) test = "workload";
-+    int first;
-+    if (!$value$plusargs("test=%s", list)) list = "workload";
-     if (!$value$plusargs("seed=%d", seed)) seed = 1;
--    foreach (random_state[k]) begin
--      random_state[k] ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
--      void'(random_word(k));
-+    first = 0;
-+    for (int k = 0; k <= list.len(); k++) begin
-+      if (k == list.len() || list[k] == ",") begin
-+        tests.push_back(list.substr(first, k - 1));
-+        first = k + 1;
-+      end
-     end
--    $display("dba_sched_tb: test %s, seed %0d", test, seed);
--    run_test(test);
--    if (!failed) begin
-+    seed_streams(seed);
-+
-+    foreach (tests[t]) begin
-+      if (t > 0) restart_bench(seed);
-+      $display("dba_sched_tb: test %s, seed %0d", tests[t], seed);
-+
-+      // Run the test in a process of its own. The simulator would otherwise
-+      // nest the code of every test inside this loop, which makes the
-+      // generated C++ much larger and slower to compile.
-+      fork
-+        run_test(tests[t]);
-+      join
-+      if (failed) break;
-       $display("%0d cycles: %0d frames, %0d reports, %0d maps (%0d empty, %0d of 256), %0d beats, %0d skipped, %0d APB accesses",
--               cycle, frames, reports_accepted, maps_checked, empty_maps, full_maps, beats_checked, skipped, apb_accesses);
-+               cycle - test_start_cycle, frames, reports_accepted, maps_checked, empty_maps, full_maps, beats_checked,
-+               skipped, apb_accesses);
-       $display("%0d allocations, %0d status, %0d splits, %0d core resets, %0d APB resets",
-                model.allocations, model.status_allocations, model.splits, core_resets, apb_resets);
-       $display("%0d late pops, STATUS reads judged on LATE %0d, not judged %0d, %0d meet frames",
-                model.late_pops, late_reads_checked, late_reads_masked, meet_frames);
--      $display("BENCH PASS");
-+      if (tests.size() > 1) $display("dba_sched_tb: test %s passed, %0d of %0d", tests[t], t + 1, tests.size());
-     end
-+    if (!failed) $display("BENCH PASS");
-     $finish;
-   end
+     beats_taken.delete();
+   endtask
  

@@ -1,0 +1,99 @@
+{
+  "top": "dba_sched",
+  "files": [
+    "build/a0/rtl/dba_clock_gate.sv",
+    "build/a0/rtl/dba_credit.sv",
+    "build/a0/rtl/dba_frame.sv",
+    "build/a0/rtl/dba_heap.sv",
+    "build/a0/rtl/dba_heap_flop_level.sv",
+    "build/a0/rtl/dba_heap_root.sv",
+    "build/a0/rtl/dba_heap_sram_level.sv",
+    "build/a0/rtl/dba_intake.sv",
+    "build/a0/rtl/dba_map.sv",
+    "build/a0/rtl/dba_regs.sv",
+    "build/a0/rtl/dba_regs_core.sv",
+    "build/a0/rtl/dba_reset_sync.sv",
+    "build/a0/rtl/dba_sched.sv",
+    "build/a0/rtl/dba_split.sv",
+    "build/a0/rtl/dba_sram_128x64.sv",
+    "build/a0/rtl/dba_sram_256x32.sv",
+    "build/a0/rtl/dba_sram_256x64.sv",
+    "build/a0/rtl/dba_sram_32x46.sv",
+    "build/a0/rtl/dba_sram_64x28.sv",
+    "build/a0/rtl/dba_sync.sv",
+    "build/a0/rtl/dba_tcont_mem.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dba_sched_tb",
+    "files": [
+      "build/a0/tb/dba_sched_model_pkg.sv",
+      "build/a0/tb/dba_sched_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=spine",
+      "+test=rereport",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=holdoff",
+      "+test=capacity",
+      "+test=fullheap",
+      "+test=wrap",
+      "+test=regs",
+      "+test=poll",
+      "+test=enable_clear,zero_credit"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/a0/tb/dba_sched_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x28",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dba_sched.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_map_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
