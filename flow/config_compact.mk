@@ -27,6 +27,11 @@ export PIN_MIN_PITCH = 0.096
 # level-7 macros stand in one column, the level-7 pair on top of level 8.
 export MACRO_SOUTH_ROW = state0:MY | state1:R0 state2:MY | state3:R0 level9:MY | map0:R0 | level8+stack:R0 | map1:R0
 
+# Least count of spare flip-flops on each of clk and pclk. A byte-wide
+# register field on the APB side, or a small state change on the core side,
+# needs up to 8.
+export SPARE_FLOPS_PER_CLOCK = 8
+
 # Scan chains ordered again after the clock tree, by clock leaf and arrival
 export SCAN_REORDER = clock
 # Width of an arrival bin, in ps at the slow corner

@@ -40,6 +40,11 @@ export MACRO_NORTH_OFFSET = 24
 # the burst table and the pair
 export MACRO_LEVEL6_GAP = 2.16
 
+# Least count of spare flip-flops on each of clk and pclk. A byte-wide
+# register field on the APB side, or a small state change on the core side,
+# needs up to 8.
+export SPARE_FLOPS_PER_CLOCK = 8
+
 # Scan chains ordered again after the clock tree, by clock leaf and arrival
 export SCAN_REORDER = clock
 # Width of an arrival bin, in ps at the slow corner

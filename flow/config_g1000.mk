@@ -22,3 +22,8 @@ export IO_CONSTRAINTS = flow/dba_sched_pins.tcl
 # along the same eleven straps and dropped 3.1% on VSS at 1.0 GHz (runs 013
 # and 014); here it drops 1.9%.
 export MACRO_SOUTH_ROW = state0:MY | state1:R0 state2:MY | state3:R0 level9:MY | map0:R0 | level8+stack:R0 | | map1:R0
+
+# Least count of spare flip-flops on each of clk and pclk. A byte-wide
+# register field on the APB side, or a small state change on the core side,
+# needs up to 8.
+export SPARE_FLOPS_PER_CLOCK = 8

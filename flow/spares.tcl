@@ -168,6 +168,100 @@ set tie_master [[ord::get_db] findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set tie_port [lindex $::env(TIELO_CELL_AND_PORT) 1]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Name the cell kind at a place in a cluster
+proc spare_kind {index} {
+  if {$index < [llength $::mix]} {
+    return [lindex $::mix $index]
+  }
+  return [lindex $::extra [expr {($index - [llength $::mix]) % [llength $::extra]}]]
+}
+
+# Give each cluster the clock of its nearest flip-flop, and count its flip-flops
+set cluster_clocks {}
+set cluster_flops {}
+for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+  set clock [nearest_clock {*}[lindex $centres $cluster]]
+  if {$clock eq ""} {
+    set clock clk
+  }
+  lappend cluster_clocks $clock
+  set flop_count 0
+  for {set index 0} {$index < $per_cluster + ($cluster < $remainder ? 1 : 0)} {incr index} {
+    if {[is_flop [spare_kind $index]]} {
+      incr flop_count
+    }
+  }
+  lappend cluster_flops $flop_count
+}
+set spare_clocks [lsort -unique [concat clk [lmap flop $flops {lindex $flop 2}]]]
+set spare_clocks [lsearch -all -inline -not -exact $spare_clocks ""]
+
+# Count the spare flip-flops on each clock
+proc clock_flop_counts {} {
+  set counts [dict create]
+  foreach clock $::spare_clocks {
+    dict set counts $clock 0
+  }
+  foreach clock $::cluster_clocks flop_count $::cluster_flops {
+    dict incr counts $clock $flop_count
+  }
+  return $counts
+}
+
+# Move clusters to a clock that has too few spare flip-flops, those nearest
+# its own flip-flops first. A cluster leaves a clock only while that clock
+# keeps its own minimum.
+set flop_minimum ""
+if {[info exists ::env(SPARE_FLOPS_PER_CLOCK)] && $::env(SPARE_FLOPS_PER_CLOCK) ne ""} {
+  set flop_minimum $::env(SPARE_FLOPS_PER_CLOCK)
+  if {![string is integer -strict $flop_minimum] || $flop_minimum < 0} {
+    error "SPARE_FLOPS_PER_CLOCK is $flop_minimum, not a count"
+  }
+  foreach clock $spare_clocks {
+    set counts [clock_flop_counts]
+    if {[dict get $counts $clock] >= $flop_minimum} {
+      continue
+    }
+    set own {}
+    foreach flop $flops {
+      if {[lindex $flop 2] eq $clock} {
+        lappend own [lrange $flop 0 1]
+      }
+    }
+    set candidates {}
+    for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+      if {[lindex $cluster_clocks $cluster] ne $clock && [lindex $cluster_flops $cluster] > 0} {
+        lappend candidates [list $cluster [nearest_distance {*}[lindex $centres $cluster] $own]]
+      }
+    }
+    foreach candidate [lsort -real -index 1 $candidates] {
+      if {[dict get $counts $clock] >= $flop_minimum} {
+        break
+      }
+      lassign $candidate cluster distance
+      set donor [lindex $cluster_clocks $cluster]
+      set flop_count [lindex $cluster_flops $cluster]
+      if {[dict get $counts $donor] - $flop_count < $flop_minimum} {
+        continue
+      }
+      lset cluster_clocks $cluster $clock
+      dict incr counts $donor -$flop_count
+      dict incr counts $clock $flop_count
+      puts [format "Spare cluster %03d moved from %s to %s, %.2f um from its nearest %s flip-flop" \
+        $cluster $donor $clock [um $distance] $clock]
+    }
+    if {[dict get $counts $clock] < $flop_minimum} {
+      error "only [dict get $counts $clock] spare flip-flops can go on $clock, under the minimum of $flop_minimum"
+    }
+  }
+}
+set counts [clock_flop_counts]
+set summary {}
+dict for {clock count} $counts {
+  lappend summary "$clock $count"
+}
+puts "Spare flip-flops by clock: [join $summary {, }][expr {$flop_minimum ne "" ? " (at least $flop_minimum on each)" : ""}]"
+
 # Make the clusters at their centres
 set spare_cells {}
 set spare_gates {}
@@ -175,20 +269,12 @@ set spare_ties {}
 set spare_flops {}
 for {set cluster 0} {$cluster < $clusters} {incr cluster} {
   lassign [lindex $centres $cluster] x y
-  set clock [nearest_clock $x $y]
-  if {$clock eq ""} {
-    set clock clk
-  }
-  set clock_net [[$block findBTerm $clock] getNet]
+  set clock_net [[$block findBTerm [lindex $cluster_clocks $cluster]] getNet]
   set prefix [format "spare_%03d" $cluster]
 
   set count [expr {$per_cluster + ($cluster < $remainder ? 1 : 0)}]
   for {set index 0} {$index < $count} {incr index} {
-    if {$index < [llength $mix]} {
-      set kind [lindex $mix $index]
-    } else {
-      set kind [lindex $extra [expr {($index - [llength $mix]) % [llength $extra]}]]
-    }
+    set kind [spare_kind $index]
     set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_$::env(SPARE_VT)]
     if {$master eq "NULL"} {
       error "spare cell ${kind}_ASAP7_75t_$::env(SPARE_VT) not found"

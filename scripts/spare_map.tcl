@@ -1,7 +1,7 @@
 # Spare cell map and rules
 
 # Read the settings and the layout
-foreach name {SPARE_DEF SPARE_MAP_REPORT SPARE_REACH SPARE_SHARE_MIN_PCT TECH_LEF SC_LEF ADDITIONAL_LEFS} {
+foreach name {SPARE_DEF SPARE_MAP_REPORT SPARE_REACH SPARE_SHARE_MIN_PCT SPARE_FLOPS_PER_CLOCK_MIN TECH_LEF SC_LEF ADDITIONAL_LEFS} {
   if {![info exists ::env($name)]} {
     puts "FAIL setup: $name is not set; run the check through make"
     exit 1
@@ -9,6 +9,11 @@ foreach name {SPARE_DEF SPARE_MAP_REPORT SPARE_REACH SPARE_SHARE_MIN_PCT TECH_LE
 }
 if {![file exists $::env(SPARE_DEF)]} {
   puts "FAIL setup: $::env(SPARE_DEF) not found"
+  exit 1
+}
+set flop_minimum $::env(SPARE_FLOPS_PER_CLOCK_MIN)
+if {![string is integer -strict $flop_minimum] || $flop_minimum < 1} {
+  puts "FAIL setup: SPARE_FLOPS_PER_CLOCK_MIN is '$flop_minimum', not a count of 1 or more"
   exit 1
 }
 
@@ -278,11 +283,14 @@ result reach [expr {[llength $centres] > 0 && [llength $far] == 0}] \
     [llength $logic_cells] [um $worst] $worst_cell [llength $far] $reach \
     [expr {[llength $far] ? ": [examples $far]" : ""}]]
 
-# Check that each spare flip-flop is in a chain, shifts with scan_en and sits on a clock leaf
+# Check that each spare flip-flop is in a chain, shifts with scan_en and
+# sits on a clock leaf, and count those on each clock
 set flops 0
 set unchained {}
 set unenabled {}
 set unclocked {}
+set clock_flops [dict create clk 0 pclk 0]
+set clock_free [dict create clk 0 pclk 0]
 dict for {cluster insts} $clusters {
   foreach inst $insts {
     if {![is_flop $inst]} {
@@ -309,6 +317,12 @@ dict for {cluster insts} $clusters {
     set clock [source_of [$inst findITerm CLK]]
     if {[lindex $clock 0] ne "port" || [[lindex $clock 1] getName] ni {clk pclk}} {
       lappend unclocked $name
+    } else {
+      set clock_name [[lindex $clock 1] getName]
+      dict incr clock_flops $clock_name
+      if {![dict exists $used $name]} {
+        dict incr clock_free $clock_name
+      }
     }
   }
 }
@@ -321,6 +335,21 @@ result scan-enable [expr {$flops > 0 && [llength $unenabled] == 0}] \
 result clocks [expr {$flops > 0 && [llength $unclocked] == 0}] \
   [format "%d spare flip-flops, %d not on a clk or pclk leaf%s" $flops [llength $unclocked] \
     [expr {[llength $unclocked] ? ": [examples $unclocked]" : ""}]]
+
+# Check the spare flip-flops left on each clock. With spares in use, only
+# the unused ones count.
+set minimum_counts [expr {$allow_used ? $clock_free : $clock_flops}]
+set short {}
+dict for {clock count} $minimum_counts {
+  if {$count < $flop_minimum} {
+    lappend short $clock
+  }
+}
+result clock-minimum [expr {[llength $short] == 0}] \
+  [format "%s spare flip-flops on clk %d, on pclk %d (at least %d on each%s)%s" \
+    [expr {$allow_used ? "unused" : "all"}] [dict get $minimum_counts clk] [dict get $minimum_counts pclk] \
+    $flop_minimum [expr {$allow_used ? ", spares in use not counted" : ""}] \
+    [expr {[llength $short] ? ", too few on [join $short { and }]" : ""}]]
 
 # Check that every spare input but the scan and clock pins is tied
 set inputs 0
@@ -386,6 +415,12 @@ if {$allow_used} {
   }
 }
 puts $out [format "farthest logic cell %.2f um from a cluster centre (%s)" [um $worst] $worst_cell]
+puts $out ""
+puts $out [format "%-6s %11s %7s %8s" clock spare_flops unused minimum]
+foreach clock {clk pclk} {
+  puts $out [format "%-6s %11d %7d %8d" $clock [dict get $clock_flops $clock] [dict get $clock_free $clock] $flop_minimum]
+}
+puts $out [format "the minimum counts %s spare flip-flops" [expr {$allow_used ? "unused" : "all"}]]
 close $out
 puts "Spare map written to $::env(SPARE_MAP_REPORT)"
 
