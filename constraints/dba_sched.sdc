@@ -45,12 +45,12 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
   # Hold shift: every scan flop selects its scan input, every clock gate is
-  # open and both reset synchronizers are bypassed.
+  # open and both synchronized resets are held inactive.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 } else {
-  # Hold test_mode low in the layout flow too. It only bypasses the reset
-  # synchronizers and is constant in both timed modes, so none of its paths
+  # Hold test_mode low in the layout flow too. It only holds the synchronized
+  # resets inactive and is constant in both timed modes, so none of its paths
   # needs repair.
   set_case_analysis 0 [get_ports test_mode]
 }
