@@ -115,8 +115,10 @@ xcheck-bad:
 SPARE_STAGE ?= place
 SPARE_DEF ?= $(RESULTS_DIR)/$(SPARE_STAGE)/$(DESIGN_NAME).def
 SPARE_SHARE_MIN_PCT ?= 2
+SPARE_FLOPS_PER_CLOCK_MIN ?= 8
 SPARE_DIR := $(CHECKS_DIR)/spare
-SPARE_RUN = SPARE_SHARE_MIN_PCT=$(SPARE_SHARE_MIN_PCT) $(or $(OPENROAD),openroad) -exit -no_init scripts/spare_map.tcl
+SPARE_RUN = SPARE_SHARE_MIN_PCT=$(SPARE_SHARE_MIN_PCT) SPARE_FLOPS_PER_CLOCK_MIN=$(SPARE_FLOPS_PER_CLOCK_MIN) \
+  $(or $(OPENROAD),openroad) -exit -no_init scripts/spare_map.tcl
 
 spare-map:
 	@$(call need_file,$(SPARE_DEF),spare-map)
@@ -141,3 +143,21 @@ spare-map-bad:
 	  grep -q "^FAIL $$rule:" $(SPARE_BAD_DIR)/spare_map.log || { echo "spare-map-bad: rule $$rule did not fail"; exit 1; }; \
 	done
 	@echo "spare-map-bad: every rule failed on the planted faults as expected"
+
+# The clock minimum must fail, alone, on A0's routed DEF, which has 2 spare
+# flip-flops on pclk
+SPARE_CLOCK_BAD_DIR := $(CHECKS_DIR)/spare_clock_bad
+SPARE_CLOCK_BAD_SOURCE ?= $(RESULTS_DIR)/route/$(DESIGN_NAME).def
+.PHONY: spare-clock-bad
+spare-clock-bad:
+	@$(call need_file,$(SPARE_CLOCK_BAD_SOURCE),spare-clock-bad)
+	@mkdir -p $(SPARE_CLOCK_BAD_DIR)
+	@if SPARE_DEF=$(SPARE_CLOCK_BAD_SOURCE) SPARE_MAP_REPORT=$(SPARE_CLOCK_BAD_DIR)/spare_map.rpt $(SPARE_RUN) \
+	    > $(SPARE_CLOCK_BAD_DIR)/spare_map.log 2>&1; then \
+	  echo "spare-clock-bad: the map passed $(SPARE_CLOCK_BAD_SOURCE)"; exit 1; fi
+	@grep -E "^(PASS|FAIL)" $(SPARE_CLOCK_BAD_DIR)/spare_map.log
+	@grep -q "^FAIL clock-minimum: .*too few on pclk$$" $(SPARE_CLOCK_BAD_DIR)/spare_map.log \
+	  || { echo "spare-clock-bad: the clock minimum did not fail on pclk"; exit 1; }
+	@if grep "^FAIL" $(SPARE_CLOCK_BAD_DIR)/spare_map.log | grep -qv "^FAIL clock-minimum:"; then \
+	  echo "spare-clock-bad: other rules failed too"; exit 1; fi
+	@echo "spare-clock-bad: the clock minimum failed on pclk alone as expected"

@@ -32,7 +32,7 @@ define run_stage
 	tail -n 1 $(RESULTS_DIR)/$(1)/runtime.txt
 endef
 
-.PHONY: floorplan place cts route eco eco-gds c0-eco c0-eco-gds views layout-image doc-image grid-image check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts route a0-eco a0-eco-gds eco eco-gds c0-eco c0-eco-gds views layout-image doc-image grid-image check-floorplan check-floorplan-bad \
   clock-report clock-report-bad check-slvt check-slvt-bad check-keepout check-keepout-bad gds
 
 floorplan: $(call STAGE_DB,floorplan)
@@ -52,12 +52,27 @@ $(call STAGE_DB,cts): $(call STAGE_DB,place) $(CTS_SCRIPTS)
 $(call STAGE_DB,route): $(call STAGE_DB,cts) $(ROUTE_SCRIPTS)
 	$(call run_stage,route)
 
-# The metal change of a later revision on the routed database
+# A0's mend in metal on the routed database, in a folder of its own
+A0_ECO_STAGE := eco_a0
+a0-eco: $(call STAGE_DB,$(A0_ECO_STAGE))
+a0-eco-gds: $(RESULTS_DIR)/$(A0_ECO_STAGE)/$(DESIGN_NAME).gds
+$(call STAGE_DB,$(A0_ECO_STAGE)): $(call STAGE_DB,route) $(STAGE_COMMON) flow/eco.tcl flow/eco_spares.tcl flow/timing_reports.tcl \
+  eco/a0/eco.tcl eco/a0/spares.txt
+	mkdir -p $(RESULTS_DIR)/$(A0_ECO_STAGE)
+	ECO_STAGE=$(A0_ECO_STAGE) ECO_INPUT_STAGE=route ECO_TCL=eco/a0/eco.tcl ECO_SPARES=eco/a0/spares.txt \
+	  $(PNR) -exit flow/eco.tcl > $(RESULTS_DIR)/$(A0_ECO_STAGE)/eco.log 2>&1 \
+	  || { tail -n 40 $(RESULTS_DIR)/$(A0_ECO_STAGE)/eco.log; exit 1; }
+	tail -n 1 $(RESULTS_DIR)/$(A0_ECO_STAGE)/runtime.txt
+
+# Revision B0's metal change on the mended A0 database
 export ECO_TCL ?= eco/b0/eco.tcl
 export ECO_SPARES ?= eco/b0/spares.txt
 eco: $(call STAGE_DB,eco)
-$(call STAGE_DB,eco): $(call STAGE_DB,route) $(STAGE_COMMON) flow/eco.tcl flow/eco_spares.tcl flow/timing_reports.tcl $(ECO_TCL) $(ECO_SPARES)
-	$(call run_stage,eco)
+$(call STAGE_DB,eco): $(call STAGE_DB,$(A0_ECO_STAGE)) $(STAGE_COMMON) flow/eco.tcl flow/eco_spares.tcl flow/timing_reports.tcl $(ECO_TCL) $(ECO_SPARES)
+	mkdir -p $(RESULTS_DIR)/eco
+	ECO_INPUT_STAGE=$(A0_ECO_STAGE) $(PNR) -exit flow/eco.tcl > $(RESULTS_DIR)/eco/eco.log 2>&1 \
+	  || { tail -n 40 $(RESULTS_DIR)/eco/eco.log; exit 1; }
+	tail -n 1 $(RESULTS_DIR)/eco/runtime.txt
 
 # Revision C0's metal change on B0's routed database, in a folder of its own
 C0_ECO_STAGE := eco_c0
@@ -179,13 +194,54 @@ check-keepout-bad:
 	grep "^FAIL" $(RESULTS_DIR)/check/keepout_bad.log
 	echo "check_keepout failed on tests/cases/keepout_bad.def as expected"
 
+# Keep-out of the abstract in the views: nothing on M5 or below may reach
+# into it, and M1 to M5 stay obstructed over the rest of the block. The
+# keep-out is read from the DEF of the stage that the views come from.
+LEF_KEEPOUT_TOP = M5
+LEF_CHECK = python3 scripts/check_lef_keepout.py --tech-lef $(TECH_LEF) --keepout-size $(KEEPOUT_SIZE) \
+  --top-layer $(LEF_KEEPOUT_TOP)
+CHECK_LEF ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
+CHECK_LEF_DEF ?= $(RESULTS_DIR)/$(VIEW_STAGE)/$(DESIGN_NAME).def
+.PHONY: check-lef check-lef-bad
+check-lef:
+	$(LEF_CHECK) $(CHECK_LEF) $(CHECK_LEF_DEF)
+
+# The check must fail on five inputs: an abstract of the same database with
+# every occupied layer obstructed over the whole die, a pin in the keep-out,
+# a DEF without the keep-out, a LEF cut short and a missing LEF
+LEF_BAD_DIR = $(CHECKS_DIR)/lef
+LEF_BAD_DB = $(call STAGE_DB,$(VIEW_STAGE))
+define lef_check_fails
+	if $(LEF_CHECK) $(2) > $(LEF_BAD_DIR)/$(1).log 2>&1; then \
+	  cat $(LEF_BAD_DIR)/$(1).log; echo "check-lef-bad: $(1) passed"; exit 1; fi
+	grep "^FAIL" $(LEF_BAD_DIR)/$(1).log
+	grep -q "^FAIL lef-keepout: $(3)" $(LEF_BAD_DIR)/$(1).log \
+	  || { echo "check-lef-bad: $(1) failed, but not on '$(3)'"; exit 1; }
+endef
+check-lef-bad:
+	mkdir -p $(LEF_BAD_DIR)
+	test -f $(LEF_BAD_DB) || { echo "check-lef-bad: $(LEF_BAD_DB) not found; build it first"; exit 1; }
+	printf '%s\n' "read_db $(LEF_BAD_DB)" "write_abstract_lef -bloat_occupied_layers $(LEF_BAD_DIR)/whole.lef" \
+	  > $(LEF_BAD_DIR)/whole.tcl
+	$(PNR) -exit $(LEF_BAD_DIR)/whole.tcl > $(LEF_BAD_DIR)/whole_write.log 2>&1 \
+	  || { tail -n 20 $(LEF_BAD_DIR)/whole_write.log; exit 1; }
+	$(call lef_check_fails,whole,$(LEF_BAD_DIR)/whole.lef $(CHECK_LEF_DEF),obstruction on M3 covers)
+	$(call lef_check_fails,pin,tests/cases/lef_keepout_pin.lef tests/cases/lef_keepout.def,pin map_ready on M4 covers)
+	$(call lef_check_fails,no_keepout,tests/cases/lef_keepout_pin.lef tests/cases/keepout_bad.def,.* has no placement blockage at the keep-out)
+	head -n 20 tests/cases/lef_keepout_pin.lef > $(LEF_BAD_DIR)/cut.lef
+	$(call lef_check_fails,cut,$(LEF_BAD_DIR)/cut.lef tests/cases/lef_keepout.def,.* ends early)
+	rm -f $(LEF_BAD_DIR)/missing.lef
+	$(call lef_check_fails,missing,$(LEF_BAD_DIR)/missing.lef tests/cases/lef_keepout.def,.*No such file)
+	echo "check_lef_keepout failed on the whole-die abstract and on every case as expected"
+
 # GDS of the routed layout, streamed with the platform's layer map; the
 # macros have no layout in the platform and stay empty
 GDS_FILE = $(RESULTS_DIR)/route/$(DESIGN_NAME).gds
 GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(GDS_FILE)
 eco-gds: $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds
-$(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds $(RESULTS_DIR)/$(C0_ECO_STAGE)/$(DESIGN_NAME).gds: \
+$(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/$(A0_ECO_STAGE)/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds \
+  $(RESULTS_DIR)/$(C0_ECO_STAGE)/$(DESIGN_NAME).gds: \
   $(RESULTS_DIR)/%/$(DESIGN_NAME).gds: \
   $(RESULTS_DIR)/%/$(DESIGN_NAME).def scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -193,30 +249,42 @@ $(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds $(
 	  > $(RESULTS_DIR)/$*/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/$*/gds.log; exit 1; }
 	tail -n 1 $(RESULTS_DIR)/$*/gds.log
 
-# Hand-off views: abstract, SDC, netlist, parasitics and GDS of the routed
-# block, and a timing model for each corner, written in a session of its own.
-# VIEW_STAGE = eco gives the views of the metal change.
+# Hand-off views: abstract, netlist, parasitics and GDS of the routed block,
+# and for the functional and the scan shift mode an SDC with its port budgets
+# resolved and a timing model for each corner, written in a session of its
+# own. The shift views carry _shift in their names. VIEW_STAGE = eco gives
+# the views of the metal change.
 export VIEW_STAGE ?= route
 VIEWS_DIR = $(RESULTS_DIR)/$(if $(filter route,$(VIEW_STAGE)),views,views_$(VIEW_STAGE))
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .sdc .v .spef .gds $(foreach c,$(CORNERS),_$(c).lib))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .sdc .v .spef .gds $(foreach c,$(CORNERS),_$(c).lib) \
+  _shift.sdc $(foreach c,$(CORNERS),_shift_$(c).lib))
 views: $(VIEW_FILES)
 	ls -l $(VIEW_FILES)
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(call STAGE_DB,$(VIEW_STAGE)) flow/views.tcl $(SDC_FILE)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER= $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+	VIEW_MODE=func VIEW_CORNER= $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
 	  || { tail -n 40 $(VIEWS_DIR)/views.log; exit 1; }
 	grep "^views:" $(VIEWS_DIR)/views.log
 
 $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.sdc .v .spef): $(VIEWS_DIR)/$(DESIGN_NAME).lef ;
 
+$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: $(call STAGE_DB,$(VIEW_STAGE)) flow/views.tcl $(SDC_FILE)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_MODE=shift VIEW_CORNER= $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_shift.log 2>&1 \
+	  || { tail -n 40 $(VIEWS_DIR)/views_shift.log; exit 1; }
+	grep "^views:" $(VIEWS_DIR)/views_shift.log
+
 # The timing models leave out the SDC's driving cell, which the chip's own
-# drivers replace
+# drivers replace. The stem is the corner, or shift_ and the corner.
+view_model_mode = $(if $(filter shift_%,$*),shift,func)
+view_model_corner = $(patsubst shift_%,%,$*)
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(call STAGE_DB,$(VIEW_STAGE)) flow/views.tcl $(SDC_FILE)
 	mkdir -p $(VIEWS_DIR)
 	grep -q "^set_driving_cell" $(SDC_FILE) || { echo "views: no set_driving_cell in $(SDC_FILE)"; exit 1; }
 	grep -v "^set_driving_cell" $(SDC_FILE) > $(VIEWS_DIR)/model_$*.sdc
-	VIEW_CORNER=$* CORNERS=$* SDC_FILE=$(VIEWS_DIR)/model_$*.sdc $(PNR) -exit flow/views.tcl \
+	VIEW_MODE=$(view_model_mode) VIEW_CORNER=$(view_model_corner) CORNERS=$(view_model_corner) \
+	  SDC_FILE=$(VIEWS_DIR)/model_$*.sdc $(PNR) -exit flow/views.tcl \
 	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 40 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	grep "^views:" $(VIEWS_DIR)/views_$*.log
 
