@@ -82,30 +82,121 @@ own-checks:
 	$(MAKE) check-keepout KEEPOUT_DEF=$(RESULTS_DIR)/route/$(TOP).def
 	$(MAKE) clock-report CLOCK_STAGE=route
 
-# Revision B0: the RTL and bench of A0 with the patches of eco/b0, in a copy
+# Revision A0 as handed over: the frozen RTL and bench with the mend of
+# eco/a0, in a copy. The frozen RTL gives the routed A0 database, on which
+# the mend is a metal change (stage eco_a0).
+A0_DIR := build/a0
+A0_RTL_STAMP := $(A0_DIR)/rtl.stamp
+A0_TB_STAMP := $(A0_DIR)/tb.stamp
+A0_SIM_SOURCES = $(sort $(wildcard models/*.sv)) $(addprefix $(A0_DIR)/,$(B0_RTL)) \
+  $(A0_DIR)/tb/dba_sched_model_pkg.sv $(A0_DIR)/tb/dba_sched_tb.sv
+A0_SIM_RUNS = $(SIM_RUNS) enable_clear zero_credit
+
+.PHONY: a0-sources a0-sim a0-synth a0-equiv-synth a0-equiv
+
+a0-sources: $(A0_RTL_STAMP) $(A0_TB_STAMP)
+
+$(A0_RTL_STAMP): $(B0_RTL) eco/a0/rtl.patch
+	rm -rf $(A0_DIR)/rtl
+	mkdir -p $(A0_DIR)
+	cp -r rtl $(A0_DIR)/
+	patch -s -p1 -d $(A0_DIR) < eco/a0/rtl.patch
+	touch $@
+
+$(A0_TB_STAMP): $(wildcard tb/*.sv) eco/a0/tb.patch
+	rm -rf $(A0_DIR)/tb
+	mkdir -p $(A0_DIR)
+	cp -r tb $(A0_DIR)/
+	patch -s -p1 -d $(A0_DIR) < eco/a0/tb.patch
+	touch $@
+
+# Every bench run on the mended A0 sources, in both simulators
+a0-sim: $(A0_RTL_STAMP) $(A0_TB_STAMP)
+	$(MAKE) sim SIM_DIR=$(A0_DIR)/sim SIM_SOURCES="$(A0_SIM_SOURCES)" SIM_RUNS="$(A0_SIM_RUNS)"
+
+# Synthesis of the mended A0 RTL and its proof against that RTL
+A0_SYNTH_ARGS = SYNTH_DIR=$(A0_DIR)/synth SYNTH_SOURCES="$(addprefix $(A0_DIR)/,$(B0_RTL))"
+a0-synth: $(A0_RTL_STAMP)
+	$(MAKE) synth $(A0_SYNTH_ARGS)
+
+a0-equiv-synth: a0-synth
+	$(MAKE) equiv-synth $(A0_SYNTH_ARGS)
+
+# The mended A0 layout netlist against the mended A0 synthesized netlist
+a0-equiv: a0-synth a0-eco
+	$(MAKE) equiv-place EQUIV_STAGE=eco_a0 EQUIV_DIR=$(A0_DIR)/equiv SYNTH_NETLIST=$(A0_DIR)/synth/dba_sched.v
+
+# The same proof must fail against the synthesis of the frozen RTL, from
+# which the routed A0 layout was built. A fresh copy of that netlist is
+# proved, because the recipe of the synthesized netlist would otherwise run
+# again on the frozen RTL whenever a source is newer than the netlist.
+A0_EQUIV_BAD_DIR := $(A0_DIR)/equiv_bad
+.PHONY: a0-equiv-bad
+a0-equiv-bad: a0-eco
+	mkdir -p $(A0_EQUIV_BAD_DIR)
+	cp $(SYNTH_NETLIST) $(A0_EQUIV_BAD_DIR)/frozen.v
+	$(MAKE) equiv-place-bad EQUIV_STAGE=eco_a0 EQUIV_DIR=$(A0_EQUIV_BAD_DIR)/proof SYNTH_NETLIST=$(A0_EQUIV_BAD_DIR)/frozen.v
+
+# Spare cells of the A0 gate list, on the routed layout it is drawn against
+A0_SPARE_DEF ?= $(RESULTS_DIR)/route/$(TOP).def
+.PHONY: a0-spares
+a0-spares: $(A0_SPARE_DEF)
+	mkdir -p $(A0_DIR)
+	SPARES_DEF=$(A0_SPARE_DEF) SPARES_LIST=eco/a0/spares.txt $(OPENROAD) -exit -no_init scripts/check_spares.tcl \
+	  > $(A0_DIR)/spares.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|check_spares)" $(A0_DIR)/spares.log; exit $$status
+
+# The mend's two runs must fail on the frozen RTL, which lacks the mend: a
+# report taken with ENABLE clear goes into the heap, and an entry popped with
+# backlog and no credit is granted 0 words
+A0_BENCH_BAD_DIR := $(A0_DIR)/bench_bad
+A0_BENCH_BAD_SOURCES = $(sort $(wildcard models/*.sv)) $(B0_RTL) \
+  $(A0_DIR)/tb/dba_sched_model_pkg.sv $(A0_DIR)/tb/dba_sched_tb.sv
+A0_BENCH_BAD_CASES := enable_clear zero_credit
+A0_BENCH_BAD_EXPECT_enable_clear := HEAP_COUNT 1 after a report taken with ENABLE clear, expected 0
+A0_BENCH_BAD_EXPECT_zero_credit := beat 0: got [0-9a-f]* (alloc_id 3 dbru 1 burst 1 start 4 grant 0 onu 0 empty 0)
+.PHONY: a0-bench-bad a0-bench-bad-build $(addprefix a0-bench-bad-,$(A0_BENCH_BAD_CASES))
+
+a0-bench-bad: $(addprefix a0-bench-bad-,$(A0_BENCH_BAD_CASES))
+
+# Build the frozen RTL with A0's bench once for both cases
+a0-bench-bad-build: $(A0_RTL_STAMP) $(A0_TB_STAMP)
+	@if diff -r -q rtl $(A0_DIR)/rtl > /dev/null; then \
+	  echo "a0-bench-bad: rtl/ already holds the mend of eco/a0/rtl.patch"; exit 1; fi
+	@$(MAKE) --no-print-directory sim-verilator-build SIM_DIR=$(A0_BENCH_BAD_DIR) SIM_SOURCES="$(A0_BENCH_BAD_SOURCES)"
+
+$(addprefix a0-bench-bad-,$(A0_BENCH_BAD_CASES)): a0-bench-bad-%: a0-bench-bad-build
+	@if $(MAKE) --no-print-directory sim-verilator-$* SIM_DIR=$(A0_BENCH_BAD_DIR) SIM_RUNS=$* \
+	    SIM_SOURCES="$(A0_BENCH_BAD_SOURCES)"; then \
+	  echo "a0-bench-bad-$*: the $* run passed on the RTL without the mend"; exit 1; fi
+	@grep -q "^BENCH FAIL.*$(A0_BENCH_BAD_EXPECT_$*)" $(A0_BENCH_BAD_DIR)/verilator/$*.log \
+	  || { grep "^BENCH" $(A0_BENCH_BAD_DIR)/verilator/$*.log; \
+	       echo "a0-bench-bad-$*: the run failed, but not on '$(A0_BENCH_BAD_EXPECT_$*)'"; exit 1; }
+	@echo "a0-bench-bad-$*: the $* run failed on '$(A0_BENCH_BAD_EXPECT_$*)' as expected"
+
+# Revision B0: the mended RTL and bench of A0 with the patches of eco/b0, in a copy
 B0_DIR := build/b0
 B0_RTL = $(sort $(wildcard rtl/*.sv))
 B0_RTL_STAMP := $(B0_DIR)/rtl.stamp
 B0_TB_STAMP := $(B0_DIR)/tb.stamp
 B0_SIM_SOURCES = $(sort $(wildcard models/*.sv)) $(addprefix $(B0_DIR)/,$(B0_RTL)) \
   $(B0_DIR)/tb/dba_sched_model_pkg.sv $(B0_DIR)/tb/dba_sched_tb.sv
-B0_SIM_RUNS = $(SIM_RUNS) late
+B0_SIM_RUNS = $(A0_SIM_RUNS) late
 
 .PHONY: b0-sources b0-sim b0-synth b0-equiv-synth b0-equiv
 
 b0-sources: $(B0_RTL_STAMP) $(B0_TB_STAMP)
 
-$(B0_RTL_STAMP): $(B0_RTL) eco/b0/rtl.patch
+$(B0_RTL_STAMP): $(A0_RTL_STAMP) eco/b0/rtl.patch
 	rm -rf $(B0_DIR)/rtl
 	mkdir -p $(B0_DIR)
-	cp -r rtl $(B0_DIR)/
+	cp -r $(A0_DIR)/rtl $(B0_DIR)/
 	patch -s -p1 -d $(B0_DIR) < eco/b0/rtl.patch
 	touch $@
 
-$(B0_TB_STAMP): $(wildcard tb/*.sv) eco/b0/tb.patch
+$(B0_TB_STAMP): $(A0_TB_STAMP) eco/b0/tb.patch
 	rm -rf $(B0_DIR)/tb
 	mkdir -p $(B0_DIR)
-	cp -r tb $(B0_DIR)/
+	cp -r $(A0_DIR)/tb $(B0_DIR)/
 	patch -s -p1 -d $(B0_DIR) < eco/b0/tb.patch
 	touch $@
 
@@ -237,18 +328,20 @@ b0-xor-metal:
 # each one's database, GDS and views, with the spare maps, the proofs and
 # the layer XOR, gathered in build/handover
 HANDOVER_DIR := build/handover
-HANDOVER_VIEWS = .gds .lef .v .spef .sdc _slow.lib _fast.lib
+HANDOVER_VIEWS = .gds .lef .v .spef .sdc _slow.lib _fast.lib _shift.sdc _shift_slow.lib _shift_fast.lib
 .PHONY: handover
 
+# A0's and C0's spare maps miss the aim of 8 spare flip-flops on each clock
+# (A0's placement stays as B0's and C0's gate lists need it), so their maps
+# are handed over with that FAIL line in them
 handover:
-	$(MAKE) views
+	$(MAKE) views VIEW_STAGE=eco_a0
 	$(MAKE) views VIEW_STAGE=eco
-	$(MAKE) spare-map SPARE_STAGE=route
-	$(MAKE) equiv-synth
-	$(MAKE) equiv-place EQUIV_STAGE=route
+	$(MAKE) spare-map SPARE_STAGE=eco_a0 SPARE_IN_USE=1 || true
+	$(MAKE) a0-equiv-synth a0-equiv
 	$(MAKE) b0-equiv-synth b0-equiv b0-xor
 	$(MAKE) views VIEW_STAGE=eco_c0
-	$(MAKE) spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1
+	$(MAKE) spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1 || true
 	$(MAKE) c0-equiv-synth c0-equiv c0-xor
 	$(MAKE) g1000-views
 	$(MAKE) g1000-spare-map SPARE_STAGE=route
@@ -266,11 +359,11 @@ handover:
 	$(MAKE) f6-pin-positions
 	rm -rf $(HANDOVER_DIR)
 	mkdir -p $(HANDOVER_DIR)/a0 $(HANDOVER_DIR)/b0
-	cp $(RESULTS_DIR)/route/$(TOP).odb $(RESULTS_DIR)/route/$(TOP).def $(HANDOVER_DIR)/a0/
-	cp $(addprefix $(RESULTS_DIR)/views/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/a0/
-	cp build/checks/spare/spare_map_route.rpt $(HANDOVER_DIR)/a0/spare_map.rpt
-	cp $(RESULTS_DIR)/synth/eq/report.json $(HANDOVER_DIR)/a0/proof_synthesis_rtl.json
-	cp $(RESULTS_DIR)/route/equiv/eq/report.json $(HANDOVER_DIR)/a0/proof_layout_synthesis.json
+	cp $(RESULTS_DIR)/eco_a0/$(TOP).odb $(RESULTS_DIR)/eco_a0/$(TOP).def $(HANDOVER_DIR)/a0/
+	cp $(addprefix $(RESULTS_DIR)/views_eco_a0/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/a0/
+	cp build/checks/spare/spare_map_eco_a0.rpt $(HANDOVER_DIR)/a0/spare_map.rpt
+	cp $(A0_DIR)/synth/eq/report.json $(HANDOVER_DIR)/a0/proof_synthesis_rtl.json
+	cp $(A0_DIR)/equiv/eq/report.json $(HANDOVER_DIR)/a0/proof_layout_synthesis.json
 	cp $(RESULTS_DIR)/eco/$(TOP).odb $(RESULTS_DIR)/eco/$(TOP).def $(HANDOVER_DIR)/b0/
 	cp $(addprefix $(RESULTS_DIR)/views_eco/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/b0/
 	cp $(B0_DIR)/synth/eq/report.json $(HANDOVER_DIR)/b0/proof_synthesis_rtl.json
@@ -499,7 +592,7 @@ G1000 = FLOW_VARIANT=g1000 SYNTH_DIR=$(G1000_DIR)/synth SYNTH_SOURCES="$(addpref
   FEED_POINTS=signoff/dba_sched_g1000.feed.toml SIGNOFF_CONFIG=signoff/dba_sched_g1000.toml \
   DOC_IMAGE=doc/layout_g1000.png
 G1000_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
-  feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views \
+  feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views check-lef \
   layout-image grid-image doc-image congestion-map
 .PHONY: $(addprefix g1000-,$(G1000_TARGETS)) g1000-signoff g1000-signoff-run g1000-own-checks g1000-release
 
@@ -584,7 +677,7 @@ COMPACT = FLOW_VARIANT=compact SYNTH_DIR=$(COMPACT_DIR)/synth SYNTH_SOURCES="$(a
   CHECKS_DIR=$(COMPACT_DIR)/checks FEED_POINTS=signoff/dba_sched_compact.feed.toml \
   SIGNOFF_CONFIG=signoff/dba_sched_compact.toml DOC_IMAGE=doc/layout_compact.png
 COMPACT_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
-  feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views \
+  feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views check-lef \
   layout-image grid-image doc-image congestion-map
 .PHONY: $(addprefix compact-,$(COMPACT_TARGETS)) compact-signoff compact-signoff-run compact-own-checks
 
@@ -748,7 +841,7 @@ F6 = FLOW_VARIANT=f6 FLOP_LEVELS=6 SYNTH_DIR=$(F6_DIR)/synth SYNTH_SOURCES="$(ad
   CHECKS_DIR=$(F6_DIR)/checks FEED_POINTS=signoff/dba_sched_f6.feed.toml \
   SIGNOFF_CONFIG=signoff/dba_sched_f6.toml DOC_IMAGE=doc/layout_f6.png
 F6_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
-  feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views \
+  feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views check-lef \
   layout-image grid-image doc-image congestion-map
 .PHONY: f6-sources f6-sim f6-bench $(addprefix f6-,$(F6_TARGETS))
 

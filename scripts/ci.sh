@@ -81,6 +81,34 @@ verdict() {
   [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
+# Run a check whose only failing rule is a listed miss. It passes when the
+# check fails on that rule alone and signoff/pending holds its row, and fails
+# once the check passes, since the row must then go.
+listed_miss() {
+  local row=$1 rule=$2 log=$3
+  shift 3
+  "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  if ! grep -q "^own-checks:$row " signoff/pending; then
+    echo "ci: no row own-checks:$row in signoff/pending"
+    return 1
+  fi
+  if [ $status -eq 0 ]; then
+    echo "ci: $row passed, so its row in signoff/pending must go"
+    return 1
+  fi
+  if ! grep -q "^FAIL $rule:" "$log"; then
+    echo "ci: $row failed, but not on $rule"
+    return 1
+  fi
+  if grep "^FAIL" "$log" | grep -v "^FAIL $rule:"; then
+    echo "ci: $row failed on more than $rule"
+    return 1
+  fi
+  echo "ci: $row failed on $rule alone, a listed miss"
+}
+
 # Every group runs about 4 threads, 28 in all: the flow's NUM_CORES, the
 # simulators, the XOR and the proofs are pinned at 4. A0's detailed route
 # (8 threads) and the two bench builds of each of b0-late-check-fails,
@@ -92,12 +120,15 @@ verdict() {
 group_a0-layout() {
   step synthesis make synth
   step placement make place
-  step b0-layout make gds eco-gds
+  step a0-layout make gds a0-eco-gds
+  step b0-layout make eco-gds
   step b0-xor make b0-xor
 }
 
 # A0's proofs, early sign-off and own checks, then B0's on the metal change
 group_a0-checks() {
+  step a0-synthesis make a0-synth
+  step a0-synthesis-proof make a0-equiv-synth
   step b0-synthesis-proof make b0-equiv-synth
   step floorplan-check-fails make check-floorplan-bad
   step keepout-check-fails make check-keepout-bad
@@ -115,11 +146,21 @@ group_a0-checks() {
   step slvt make check-slvt SLVT_DEF=build/dba_sched/place/dba_sched.def
   step scan-shift make scan-shift SCAN_STAGE=place
   step scan-check-fails make scan-shift-bad SCAN_STAGE=place
-  step spare-map make spare-map SPARE_STAGE=place
+  step spare-map listed_miss spare-map clock-minimum build/ci/spare-map.log make spare-map SPARE_STAGE=place
   step spare-check-fails make spare-map-bad SPARE_STAGE=place
+  step spare-clock-check-fails make spare-clock-bad SPARE_CLOCK_BAD_SOURCE=build/dba_sched/place/dba_sched.def
   step feed-points make feed-built
   step early verdict build/ci/early.log \
     signoff run signoff/dba_sched.toml --early build/dba_sched/place/dba_sched.def --out build/signoff/ci-early
+
+  needs a0-layout
+  step a0-layout-proof make a0-equiv
+  step a0-layout-proof-check-fails make a0-equiv-bad
+  step a0-spares make a0-spares
+  step a0-scan-shift make scan-shift SCAN_STAGE=eco_a0
+  step a0-views make views VIEW_STAGE=eco_a0
+  step a0-lef-keepout make check-lef VIEW_STAGE=eco_a0
+  step lef-check-fails make check-lef-bad VIEW_STAGE=eco_a0
 
   needs b0-layout
   step b0-xor-check-fails make b0-xor-bad
@@ -173,6 +214,8 @@ group_compact-b0() {
   step hold-cells-check-fails make compact-hold-cells-bad
 
   needs
+  step a0-bench make a0-sim
+  step a0-bench-check-fails make a0-bench-bad
   step b0-bench make b0-sim
   step b0-late-check-fails make -j2 b0-late-bad
 }
@@ -233,7 +276,8 @@ group_c0-layout() {
   step c0-paths make c0-paths
   step c0-scan-shift make scan-shift SCAN_STAGE=eco_c0
   step c0-reset-xcheck make xcheck XCHECK_NETLIST=build/dba_sched/eco_c0/dba_sched.v
-  step c0-spare-map make spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1
+  step c0-spare-map listed_miss c0-spare-map clock-minimum build/ci/c0-spare-map.log \
+    make spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1
 
   needs b0-layout c0-synthesis
   step c0-layout-proof make c0-equiv

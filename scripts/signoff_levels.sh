@@ -66,16 +66,21 @@ not_judged() {
 }
 
 # Revision A0: synthesis, layout to GDS, sign-off, own checks
-if $make_command gds feed-built; then
+if $make_command gds a0-eco-gds feed-built a0-sources a0-synth; then
   judge dba_sched signoff/dba_sched.toml
-  own scan-shift $make_command scan-shift SCAN_STAGE=route
-  own reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/route/dba_sched.v
-  own spare-map $make_command spare-map SPARE_STAGE=route
-  own slvt $make_command check-slvt SLVT_DEF=build/dba_sched/route/dba_sched.def
-  own keepout $make_command check-keepout KEEPOUT_DEF=build/dba_sched/route/dba_sched.def
-  own clock-report $make_command clock-report CLOCK_STAGE=route
+  own a0-bench $make_command a0-sim
+  own a0-synthesis-proof $make_command a0-equiv-synth
+  own a0-layout-proof $make_command a0-equiv
+  own scan-shift $make_command scan-shift SCAN_STAGE=eco_a0
+  own reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/eco_a0/dba_sched.v
+  own spare-map $make_command spare-map SPARE_STAGE=eco_a0 SPARE_IN_USE=1
+  own slvt $make_command check-slvt SLVT_DEF=build/dba_sched/eco_a0/dba_sched.def
+  own keepout $make_command check-keepout KEEPOUT_DEF=build/dba_sched/eco_a0/dba_sched.def
+  own clock-report $make_command clock-report CLOCK_STAGE=eco_a0
+  own a0-spares $make_command a0-spares
+  own lef-keepout bash -c "$make_command views VIEW_STAGE=eco_a0 && $make_command check-lef VIEW_STAGE=eco_a0"
 else
-  not_judged dba_sched "the A0 layout did not build"
+  not_judged dba_sched "the A0 layout or its mend did not build"
 fi
 
 # Revision B0: the metal change on A0's routed database, sign-off, own checks
@@ -88,6 +93,7 @@ if $make_command eco-gds b0-sources b0-synth; then
   own b0-xor $make_command b0-xor
   own b0-scan-shift $make_command scan-shift SCAN_STAGE=eco
   own b0-reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/eco/dba_sched.v
+  own b0-lef-keepout bash -c "$make_command views VIEW_STAGE=eco && $make_command check-lef VIEW_STAGE=eco"
 else
   not_judged dba_sched-b0 "the B0 metal change did not build"
 fi
@@ -107,6 +113,7 @@ if $make_command c0-eco-gds c0-sources c0-synth; then
   own c0-slvt $make_command check-slvt SLVT_DEF=build/dba_sched/eco_c0/dba_sched.def
   own c0-keepout $make_command check-keepout KEEPOUT_DEF=build/dba_sched/eco_c0/dba_sched.def
   own c0-clock-report $make_command clock-report CLOCK_STAGE=eco_c0
+  own c0-lef-keepout bash -c "$make_command views VIEW_STAGE=eco_c0 && $make_command check-lef VIEW_STAGE=eco_c0"
 else
   not_judged dba_sched-c0 "the C0 metal change did not build"
 fi
@@ -124,6 +131,7 @@ if $make_command pin-list-built grade-sdc-built && $make_command g1000-gds g1000
   own g1000-slvt $make_command g1000-check-slvt SLVT_DEF=build/g1000/route/dba_sched.def
   own g1000-keepout $make_command g1000-check-keepout KEEPOUT_DEF=build/g1000/route/dba_sched.def
   own g1000-clock-report $make_command g1000-clock-report CLOCK_STAGE=route
+  own g1000-lef-keepout bash -c "$make_command g1000-views && $make_command g1000-check-lef"
 else
   not_judged dba_sched-g1000 "the grade's layout did not build"
 fi
@@ -142,6 +150,7 @@ if $make_command pin-list-built && $make_command compact-gds compact-feed-built;
   own compact-keepout $make_command compact-check-keepout KEEPOUT_DEF=build/compact/route/dba_sched.def
   own compact-clock-report $make_command compact-clock-report CLOCK_STAGE=route
   own compact-hold-cells $make_command compact-hold-cells
+  own compact-lef-keepout bash -c "$make_command compact-views && $make_command compact-check-lef"
 else
   not_judged dba_sched-compact "the derivative's layout did not build"
 fi
@@ -160,6 +169,7 @@ if $make_command pin-list-built && $make_command f6-gds f6-feed-built; then
   own f6-keepout $make_command f6-check-keepout KEEPOUT_DEF=build/f6/route/dba_sched.def
   own f6-clock-report $make_command f6-clock-report CLOCK_STAGE=route
   own f6-hold-cells $make_command f6-hold-cells
+  own f6-lef-keepout bash -c "$make_command f6-views && $make_command f6-check-lef"
 else
   not_judged dba_sched-f6 "the six-level derivative's layout did not build"
 fi
