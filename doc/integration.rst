@@ -12,8 +12,9 @@ derivatives have sections of their own at the end, with their own runs.
 Views
 -----
 
-``make views`` builds the hand-off views of the routed block into
-``build/dba_sched/views/``:
+A0 as handed over is its routed database with A0's mend, a metal change on
+13 of its spare cells (section "A0's mend"). ``make views VIEW_STAGE=eco_a0``
+builds its hand-off views into ``build/dba_sched/views_eco_a0/``:
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,8 @@ Views
      - The routed layout, cells merged, macros as empty cells named as the
        kit's fakeram views, which the chip's merge fills
    * - ``dba_sched.lef``
-     - Abstract: outline, pins, and each layer used inside blocked
+     - Abstract: outline, pins, and each layer used inside blocked, except
+       the keep-out on every layer up to M5
    * - ``dba_sched.v``
      - The routed netlist, fill and taps included
    * - ``dba_sched.spef``
@@ -37,13 +39,23 @@ Views
      - Timing models at SS and FF, each written in a session with that
        corner alone, from the constraints without the input driving cell,
        so that the chip's own drivers are not counted twice
+   * - ``dba_sched_shift.sdc``
+     - The scan-shift constraints (``scan_en`` and ``test_mode`` high,
+       both clocks at 100 MHz), with the port budgets resolved
+   * - ``dba_sched_shift_slow.lib``, ``dba_sched_shift_fast.lib``
+     - Timing models of scan shift at SS and FF, written as the functional
+       ones, for the chip's ``scan_in`` and ``scan_out`` wiring
 
 ``make views VIEW_STAGE=eco`` writes revision B0's views the same way into
 ``build/dba_sched/views_eco/``. B0 changes metal only, so its LEF equals
 A0's, and its ports, pins, placement and clock tree are those of A0 (run
-007). ``make handover`` gathers both revisions' databases, GDS and views
+007). ``make handover`` gathers every level's databases, GDS and views
 with the spare map, the equivalence proofs and the layer XOR report in
-``build/handover/``.
+``build/handover/``. ``make check-lef`` fails when the abstract blocks any
+part of the keep-out on M1 to M5. The kit's technology LEF has no OVERLAP
+layer, so the abstract's outline stays the full rectangle and a chip placer
+takes the corner as part of the block. Place the process monitor as fixed
+cells in the corner, where only M6 and above of the block are obstructed.
 
 The macros have typical views only, so every figure that rests on them
 (read paths, power, IR drop) is an estimate. The timing models have not
@@ -203,10 +215,26 @@ Spare cells
 1,100 spare cells, 3.78% of the 29,070 instances without fill, decap and
 taps, with no logic cell farther than 13.24 um from a cluster's centre (run
 012). Their inputs are tied, and the spare flip-flops are on scan chains
-and on ``clk`` or ``pclk`` leaves. ``make spare-map SPARE_STAGE=route``
+and on ``clk`` or ``pclk`` leaves. The aim is at least 8 spare flip-flops
+on each clock. A0's placement gives 132 on ``clk`` and 2 on ``pclk``, so A0,
+B0 and C0 miss it on ``pclk``. Their placement stays, since A0's mend and
+B0's and C0's metal changes are drawn on it. The grade and both
+derivatives meet it. ``make spare-map SPARE_STAGE=route``
 checks these rules and writes the map of the spare clusters, each with its
 place, clock and cell mix, to
 ``build/checks/spare/spare_map_route.rpt``.
+
+A0's mend
+---------
+
+A0's frozen RTL inserted a T-CONT on a report received while
+``CTRL.ENABLE`` was clear, and gave an entry popped with backlog but no
+credit an allocation of GrantSize 0. A0's mend corrects both in metal on
+A0's routed database (``eco/a0/``), with one gate for the enable and 12 for
+the zero-credit test, and B0's and C0's changes are made on top of it. A0,
+B0 and C0 therefore behave as the interface describes, and their outline,
+pins, placement, clock tree and abstract are unchanged. The 1.0 GHz grade
+and both derivatives are laid out again from the mended RTL.
 
 Revision C0
 -----------
