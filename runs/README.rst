@@ -254,6 +254,16 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `030 <030-a0-mend.rst>`_
+     - A0's mend in metal, new layouts of the grade and both derivatives,
+       A0 sign-off (FAIL: rebuilt, feed points not built)
+     - +112.3 (A0); +76.4, +104.0, +177.2 (grade, compact, six-level,
+       flow)
+     - 0
+     - +5.6 (FF, A0); +6.1, +7.3, +9.0 (FF, flow)
+     - 0
+     - 0; 408 on M8 in the grade's router report
+     - 5,102.6 (A0)
 
 Releases
 --------
