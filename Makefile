@@ -44,12 +44,12 @@ release:
 	signoff run signoff/dba_sched_f6.toml --release --out build/signoff/release-dba_sched-f6 || status=1; \
 	exit $$status
 
-# A0 alone: every stage to GDS, the sign-off command, then the project's
-# own checks on the routed layout
+# A0 alone: every stage to GDS, the mend, the sign-off command, then the
+# project's own checks on the mended layout
 .PHONY: a0-signoff
-a0-signoff: gds feed-built
+a0-signoff: gds a0-eco-gds feed-built a0-sources a0-synth
 	$(MAKE) signoff-run
-	$(MAKE) own-checks
+	$(MAKE) own-checks OWN_STAGE=eco_a0
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
@@ -74,13 +74,16 @@ $(FEED_BUILT): scripts/feed_points.py $(RESULTS_DIR)/floorplan/$(TOP).def
 feed-points: $(FEED_BUILT)
 	cp $(FEED_BUILT) $(FEED_POINTS)
 
+# The spare map comes last: on A0's placement it misses the listed aim of 8
+# spare flip-flops on pclk
+OWN_STAGE ?= route
 own-checks:
-	$(MAKE) scan-shift SCAN_STAGE=route
-	$(MAKE) xcheck XCHECK_NETLIST=$(RESULTS_DIR)/route/$(TOP).v
-	$(MAKE) spare-map SPARE_STAGE=route
-	$(MAKE) check-slvt SLVT_DEF=$(RESULTS_DIR)/route/$(TOP).def
-	$(MAKE) check-keepout KEEPOUT_DEF=$(RESULTS_DIR)/route/$(TOP).def
-	$(MAKE) clock-report CLOCK_STAGE=route
+	$(MAKE) scan-shift SCAN_STAGE=$(OWN_STAGE)
+	$(MAKE) xcheck XCHECK_NETLIST=$(RESULTS_DIR)/$(OWN_STAGE)/$(TOP).v
+	$(MAKE) check-slvt SLVT_DEF=$(RESULTS_DIR)/$(OWN_STAGE)/$(TOP).def
+	$(MAKE) check-keepout KEEPOUT_DEF=$(RESULTS_DIR)/$(OWN_STAGE)/$(TOP).def
+	$(MAKE) clock-report CLOCK_STAGE=$(OWN_STAGE)
+	$(MAKE) spare-map SPARE_STAGE=$(OWN_STAGE) $(if $(filter-out route,$(OWN_STAGE)),SPARE_IN_USE=1)
 
 # Revision A0 as handed over: the frozen RTL and bench with the mend of
 # eco/a0, in a copy. The frozen RTL gives the routed A0 database, on which
