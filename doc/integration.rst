@@ -298,9 +298,9 @@ with the database, the spare map and both proofs, in
 (``constraints/dba_sched_g1000.sdc``) are A0's with the 1,000 ps period,
 and scan ports kept at 470 ps in function.
 
-Figures of the grade are from run 015 (commit c7ae4bc, recorded in commit
-c5f466c). Run 016, the release run of A0, B0 and the grade from an empty
-build on a clean checkout of commit c5f466c, gave the same grade layout.
+Figures of the grade are from its layout of the mended RTL (run 030,
+commit 1684059) and its sign-off in run 031. The phase figures of IR drop
+further down rest on its earlier layout (run 018).
 
 .. list-table::
    :header-rows: 1
@@ -310,23 +310,23 @@ build on a clean checkout of commit c5f466c, gave the same grade layout.
    * - Core clock
      - 1,000 ps; 10 ns in scan shift
    * - Setup slack at SS
-     - +78.9 ps (``frame_sync`` into the frame counter)
+     - +83.4 ps, +213.0 ps at FF
    * - Hold slack at SS and FF
-     - +23.6 ps at SS, +6.3 ps at FF, beyond the 8 ps uncertainty
+     - +18.9 ps at SS, +4.1 ps at FF, beyond the 8 ps uncertainty
    * - Power, workload at TT (estimate)
-     - 48.7 mW, 42.4 mW of it in the macros (A0: 41.9 mW at 850 MHz)
+     - 48.8 mW (A0: 41.9 mW at 850 MHz)
    * - Static IR drop, 50 um checkerboard, VSS at the origin
      - VDD 1.78%, VSS 1.88% (A0: 1.55% and 2.66%)
    * - ``clk`` skew, SS
-     - 17.6 ps over 8,252 registers; insertion 240.1 to 257.7 ps, mean 249.8 ps; ``pclk`` 8.4 ps over 94, mean 108.5 ps
+     - 15.4 ps over 8,235 registers; insertion 236.0 to 251.4 ps, mean 244.0 ps; ``pclk`` 9.1 ps over 101, mean 128.0 ps
    * - Macro clock advance
-     - 59.7 to 71.2 ps (plan: 60 ps, within 20 ps)
+     - 57.2 to 64.7 ps (plan: 60 ps, within 20 ps)
    * - SLVT share
-     - 1.6% of 28,540 standard cells
+     - 0.8% of 28,579 standard cells
    * - Spare cells
-     - 1,100, 3.85% of 28,555 instances, every logic cell within 13.24 um of a cluster; 130 spare flip-flops, all on chains
+     - 1,100, 3.85% of 28,594 instances, every logic cell within 13.15 um of a cluster; 111 spare flip-flops on ``clk`` and 9 on ``pclk``, all on chains
    * - Scan
-     - 8 chains, 8,340 scan flip-flops: chains 0 to 6 on ``clk`` (1,178 or 1,179 each; 2, 4 and 6 invert), chain 7 on ``pclk`` (91, inverting)
+     - 8 chains, shifted through every chain; chain 7 on ``pclk`` holds 98 flip-flops
 
 Power rises with the clock, since the macros' power is charged on their
 clock pins. The level-7 heap macros, which drop most, stand on top of heap
@@ -345,7 +345,7 @@ The compact derivative
 ----------------------
 
 The derivative ``dba_sched-compact`` is revision B0's function at 850 MHz in
-a smaller die: 176.958 x 112.32 um (19,876 um\ :sup:`2`), against A0's
+a smaller die: 176.904 x 112.32 um (19,870 um\ :sup:`2`), against A0's
 200.502 x 127.44 um. It has its own abstract and pin positions, so it does
 not drop into A0's place. The pins keep A0's edges, layers and order along
 each edge, at new positions: ``make compact-pin-positions`` writes them as
@@ -377,16 +377,17 @@ views.
      - x = 20.89 to 155.77, in the five macro channels
 
 The keep-out for the process monitor is the die's north-east 20 x 20 um,
-from (156.958, 92.32) um, with the same rules as A0's. The supply pins are
+from (156.904, 92.32) um, with the same rules as A0's. The supply pins are
 the M9 straps, as in A0. ``make compact-views`` writes the views into
 ``build/compact/views/`` as for A0, and ``make handover`` gathers them with
 the database, the spare map, both proofs and the pin list in
 ``build/handover/compact/``. The derivative uses A0's constraints, so its
 SDC, clocks and port budgets are A0's.
 
-Figures of the derivative are from run 017 (commit 857ecdc, recorded in
-commit 2d59145). Run 019, the release run of all four levels from an empty
-build on a clean checkout of commit 2d59145, gave the same routed layout.
+Figures of the derivative are from its layout of the mended RTL (run 030,
+commit 1684059) and its sign-off in run 031. The phase figures of IR drop
+further down rest on its earlier layout (run 018), whose die was 0.054 um
+wider.
 
 .. list-table::
    :header-rows: 1
@@ -394,25 +395,25 @@ build on a clean checkout of commit 2d59145, gave the same routed layout.
    * - Figure
      - Compact derivative
    * - Core and utilization
-     - 172.638 x 108.0 um (height over width 0.626); 70.0% at the floorplan, 72.1% placed, 73.0% routed
+     - 172.584 x 108.0 um (height over width 0.626); 70.0% at the floorplan, 73.2% routed
    * - Setup slack at SS
-     - +165.6 ps (``map_ready`` into the map's read index)
+     - +116.7 ps, +325.0 ps at FF
    * - Hold slack at SS and FF
-     - +25.8 ps at SS, +7.3 ps at FF, beyond the 8 ps uncertainty
+     - +18.2 ps at SS, +7.4 ps at FF, beyond the 8 ps uncertainty
    * - Power, workload at TT (estimate)
-     - 41.9 mW, 36.3 mW of it in the macros
+     - 41.9 mW
    * - Static IR drop, 50 um checkerboard, VSS at the origin
      - VDD 1.49%, VSS 1.79%
    * - ``clk`` skew, SS
-     - 18.5 ps over 8,271 registers; macros 47.6 to 60.8 ps ahead
+     - 15.3 ps over 8,268 registers; macros 57.2 to 64.9 ps ahead
    * - SLVT share
-     - 0.9% of 25,867 standard cells
+     - 0.8% of 26,208 standard cells
    * - Spare cells
-     - 1,100, 4.25% of 25,882 instances, every logic cell within 13.13 um of a cluster; 147 spare flip-flops, all on chains
+     - 1,100, 4.19% of 26,223 instances, every logic cell within 13.26 um of a cluster; 144 spare flip-flops on ``clk`` and 9 on ``pclk``, all on chains
    * - Hold cells
-     - 891 (A0: 4,305), 313 of them on shift paths
+     - 1,089 (A0: 4,305), 324 of them on shift paths
    * - Scan
-     - 8 chains: chains 0 to 5 on ``clk`` with 1,181 flip-flops each (inverting), chain 6 with 1,182 (as shifted in), chain 7 on ``pclk`` with 89 (inverting)
+     - 8 chains: chains 0 to 6 on ``clk`` with 1,180 or 1,181 flip-flops each, chain 7 on ``pclk`` with 98
 
 The chains are ordered after the clock tree, so the order of the flip-flops
 along a chain differs from A0's; the chain lengths give the inversion as in
@@ -429,7 +430,7 @@ The six-level derivative
 
 The derivative ``dba_sched-f6`` is revision B0's function with heap level 6
 in two ``fakeram_32x46`` macros, at 850 MHz in a die of 172.422 x 108.0 um
-(18,622 um\ :sup:`2`), 1,254 um\ :sup:`2` less than the compact derivative
+(18,622 um\ :sup:`2`), 1,248 um\ :sup:`2` less than the compact derivative
 and 6,930 um\ :sup:`2` less than A0. It has its own abstract and pin
 positions. The pins keep A0's edges, layers and order along each edge, at
 new positions: ``make f6-pin-positions`` writes them as ``place_pin``
@@ -466,8 +467,9 @@ its own, and ``make handover`` gathers them with the database, the spare
 map, both proofs and the pin list in ``build/handover/f6/``. The derivative
 uses A0's constraints, so its SDC, clocks and port budgets are A0's.
 
-Figures of the derivative are from run 021 (the layout of commit 1f9da31,
-recorded in commit 8a169e8).
+Figures of the derivative are from its layout of the mended RTL (run 030,
+commit 1684059) and its sign-off in run 031. The phase figures of IR drop
+further down rest on its earlier layout (run 022).
 
 .. list-table::
    :header-rows: 1
@@ -475,30 +477,30 @@ recorded in commit 8a169e8).
    * - Figure
      - Six-level derivative
    * - Core and utilization
-     - 168.102 x 103.68 um (height over width 0.617); 70.0% at the floorplan, 72.2% placed, 72.9% routed
+     - 168.102 x 103.68 um (height over width 0.617); 70.0% at the floorplan, 73.1% routed
    * - Setup slack at SS
-     - +198.5 ps (``u_split.write_charge`` into state bank 3)
+     - +182.4 ps, +358.9 ps at FF
    * - Hold slack at SS and FF
-     - +21.5 ps at SS, +6.6 ps at FF, beyond the 8 ps uncertainty (APB inputs into ``u_regs``)
+     - +23.7 ps at SS, +8.0 ps at FF, beyond the 8 ps uncertainty
    * - Power, workload at TT (estimate)
-     - 46.4 mW, 41.2 mW of it in the macros (compact derivative: 41.9 mW)
+     - 46.4 mW (compact derivative: 41.9 mW)
    * - Static IR drop, 50 um checkerboard, VSS at the origin
      - VDD 1.70%, VSS 2.38%
    * - ``clk`` skew, SS
-     - 21.1 ps over 6,055 registers; macros 53.8 to 59.9 ps ahead
+     - 29.5 ps over 6,056 registers (limit 30 ps); macros 45.2 to 51.3 ps ahead
    * - SLVT share
-     - 1.1% of 22,178 standard cells
+     - 1.1% of 22,241 standard cells
    * - Spare cells
-     - 1,100, 4.96% of 22,195 instances, every logic cell within 13.69 um of a cluster; 180 spare flip-flops, all on chains
+     - 1,100, 4.94% of 22,258 instances, every logic cell within 12.59 um of a cluster; 169 spare flip-flops on ``clk`` and 11 on ``pclk``, all on chains
    * - Hold cells
-     - 977 (aim 891), 171 of them on shift paths
+     - 1,104 (aim 891), 206 of them on shift paths
    * - Scan
-     - 8 chains: chains 0 to 6 on ``clk`` with 864 or 865 flip-flops (0, 2 and 4 as shifted in, 1, 3, 5 and 6 inverting), chain 7 on ``pclk`` with 101 (inverting)
+     - 8 chains: chains 0 to 6 on ``clk`` with 864 or 865 flip-flops, chain 7 on ``pclk`` with 100
 
 Each copy draws 4.5 mW more than a compact derivative, because the fakeram
 Liberty charges each of the two added macros about 2.4 mW whatever its
 size. The chip's power budget for eight copies grows by 36 mW against the
-compact derivative, for 10,032 um\ :sup:`2` less area.
+compact derivative, for 9,984 um\ :sup:`2` less area.
 
 At other bump phases (run 022) the derivative holds 3% on both rails
 wherever the bump rows lie on the die's south edge (dy = 0 or 50 um, any

@@ -264,6 +264,15 @@ commit it ran on.
      - 0
      - 0; 408 on M8 in the grade's router report
      - 5,102.6 (A0)
+   * - `031 <031-mend-signoff.rst>`_
+     - Sign-off of the six levels after A0's mend: A0, B0, C0 with
+       ``--release`` (PASS), the grade and both derivatives recorded (PASS)
+     - +112.3 (A0); +83.4, +116.7, +182.4 (grade, compact, six-level)
+     - 0
+     - +5.6 (FF, A0); +4.1, +7.4, +8.0 (FF)
+     - 0
+     - 0
+     - 5,102.6 (A0)
 
 Releases
 --------
