@@ -153,7 +153,8 @@ check or the layout run that covers it.
        A0 and the grade. The integration notes give the phases at which a
        level holds 3% wherever it misses at some phase.
      - Sign-off's IR check on the compact level (run 017) and the IR phase
-       study of the three levels (run 018).
+       study of the three levels (run 018, and run 032 on the grade's and
+       the derivative's layouts of the mended RTL).
    * - R10
      - A fallback with the two map buffers stacked on the east edge left
        5.9 um of edge for the 67 allocation pins, under two M4 tracks a
@@ -203,7 +204,8 @@ check or the layout run that covers it.
        together beside the flop levels, near a bump site of the sign-off
        phase.
      - Sign-off's IR check on the six-level derivative (run 021) and its
-       phase study (run 022).
+       phase study (run 022, and run 032 on its layout of the mended
+       RTL).
    * - R14
      - Eight chains balanced at about 770 would put about 680 ``clk``
        flip-flops on the chain of the ``pclk`` flip-flops, which would then

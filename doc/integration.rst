@@ -299,8 +299,8 @@ with the database, the spare map and both proofs, in
 and scan ports kept at 470 ps in function.
 
 Figures of the grade are from its layout of the mended RTL (run 030,
-commit 1684059) and its sign-off in run 031. The phase figures of IR drop
-further down rest on its earlier layout (run 018).
+commit 1684059) and its sign-off in run 031, and its phase figures of IR
+drop from run 032 on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ clock pins. The level-7 heap macros, which drop most, stand on top of heap
 level 8 under the bump column at x = 150 um, between a VDD bump at (150, 0)
 and a VSS bump at (150, 50): the grade's drop depends on those two bumps
 more than A0's does, so the chip's bump plan must keep them. At other bump
-phases (run 018) the grade holds 3% on both rails wherever the bump rows
+phases (run 032) the grade holds 3% on both rails wherever the bump rows
 lie on the die's south edge (dy = 0 or 50 um, any dx), and reaches 3.03 to
 3.26% on one rail at every phase with dy = 25 or 75 um. The placement rule
 is A0's: each copy's south edge on a row of bumps. The macros are
@@ -385,9 +385,8 @@ the database, the spare map, both proofs and the pin list in
 SDC, clocks and port budgets are A0's.
 
 Figures of the derivative are from its layout of the mended RTL (run 030,
-commit 1684059) and its sign-off in run 031. The phase figures of IR drop
-further down rest on its earlier layout (run 018), whose die was 0.054 um
-wider.
+commit 1684059) and its sign-off in run 031, and its phase figures of IR
+drop from run 032 on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +416,7 @@ wider.
 
 The chains are ordered after the clock tree, so the order of the flip-flops
 along a chain differs from A0's; the chain lengths give the inversion as in
-A0. At other bump phases (run 018) the derivative holds 3% on both rails
+A0. At other bump phases (run 032) the derivative holds 3% on both rails
 wherever the bump rows lie on the die's south edge (dy = 0 or 50 um, any
 dx), and reaches 3.02 to 3.13% on one rail at every phase with dy = 25 or
 75 um, at the level-7 heap macros on top of heap level 8. It therefore
@@ -468,8 +467,8 @@ map, both proofs and the pin list in ``build/handover/f6/``. The derivative
 uses A0's constraints, so its SDC, clocks and port budgets are A0's.
 
 Figures of the derivative are from its layout of the mended RTL (run 030,
-commit 1684059) and its sign-off in run 031. The phase figures of IR drop
-further down rest on its earlier layout (run 022).
+commit 1684059) and its sign-off in run 031, and its phase figures of IR
+drop from run 032 on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -502,9 +501,9 @@ Liberty charges each of the two added macros about 2.4 mW whatever its
 size. The chip's power budget for eight copies grows by 36 mW against the
 compact derivative, for 9,984 um\ :sup:`2` less area.
 
-At other bump phases (run 022) the derivative holds 3% on both rails
+At other bump phases (run 032) the derivative holds 3% on both rails
 wherever the bump rows lie on the die's south edge (dy = 0 or 50 um, any
-dx). At every phase with dy = 25 or 75 um it exceeds 3%: up to 3.35% on VDD
+dx). At every phase with dy = 25 or 75 um it exceeds 3%: up to 3.34% on VDD
 at (25, 25) and (75, 75) um, and up to 3.66% on VSS at (75, 25) and
 (25, 75) um. The placement rule is A0's and is binding for this level:
 each copy's south edge on a row of bumps. With the 108.0 um height, two

@@ -273,6 +273,16 @@ commit it ran on.
      - 0
      - 0
      - 5,102.6 (A0)
+   * - `032 <032-ir-phases-relayout.rst>`_
+     - IR phase study on the grade's and both derivatives' layouts of run
+       030: 3% held at dy = 0 or 50 um, exceeded by up to 0.26, 0.13 and
+       0.66% at dy = 25 or 75 um
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
 
 Releases
 --------

@@ -27,7 +27,7 @@ A figure comes from its column's run unless its cell names another. Run 030 laid
 | Map cycles, <= 600 | 533 | 533 | 533 | 531 | 533 | 533 |
 | Power at TT, estimate | 41.9 mW | 41.9 mW | 41.9 mW | 48.8 mW | 41.9 mW | 46.4 mW |
 | IR VDD / VSS, signed-off phase, <= 3% | 1.55 / 2.66% | 1.55 / 2.66% | 1.55 / 2.66% | 1.78 / 1.88% | 1.49 / 1.79% | 1.70 / 2.38% |
-| IR at other phases | <= 3.17 / 3.35% (018) | A0's | A0's | not run on this layout | not run on this layout | not run on this layout |
+| IR at other phases | <= 3.17 / 3.35% (018) | A0's | A0's | <= 3.20 / 3.26% (032) | <= 3.11 / 3.13% (032) | <= 3.34 / 3.66% (032) |
 | SLVT, <= 32% | 0.8% | 0.8% | 0.8% | 0.8% | 0.8% | 1.1% |
 | Spares, >= 2%, reach <= 15 um | 1,087 left (13 used by the mend), 3.74%, 13.24 um | — | 1,051 left, 3.62%, 13.24 um | 3.85%, 13.15 um | 4.19%, 13.26 um | 4.94%, 12.59 um |
 | Spare flip-flops clk / pclk, >= 8 each | 132 / 2, missed | A0's, missed | 129 / 2 unused, missed | 111 / 9 | 144 / 9 | 169 / 11 |
@@ -56,7 +56,7 @@ Open:
 - The grade and both derivatives are laid out again (run 030) and pass sign-off with `--record` (run 031), which writes their figures to `runs/signoff.csv`. The sign-off command refuses `--record` with `--release`, so their run with the release bars has not been made yet, and the mended levels have no release.
 - A0, B0 and C0 keep A0's placement, with 2 spare flip-flops on `pclk` against the aim of 8 (132 on `clk`), because A0's mend and B0's and C0's metal changes are drawn on it. Their spare maps fail on that rule alone, listed in `signoff/pending`.
 - The six-level derivative misses its own aim of 891 hold cells with 1,104 (run 030), so it is not signed off. The row stands in `signoff/pending`. Its hold slack at SS, +23.7 ps (run 031), now meets A0's +22.7 ps. Its `clk` skew is 29.5 ps against the 30 ps limit.
-- IR at other bump phases was not run on the new layouts of the grade and both derivatives. On their earlier layouts 3% held when the bump rows lie on the die's south edge (dy = 0 or 50 um), and the compact derivative missed its aim of 3% at every phase by up to 0.13% (run 018). A0's layout is unchanged: 3% holds at dy = 0 or 50 um, and other phases exceed it by up to 0.35% (run 018). The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
+- IR drop at other bump phases: every level holds 3% when the bump rows lie on the die's south edge (dy = 0 or 50 um), and exceeds it on one rail or both at every phase with dy = 25 or 75 um: A0 by up to 0.35% (run 018), the grade by 0.26%, the compact derivative by 0.13%, which misses its aim of 3% at every phase, and the six-level derivative by 0.66% (run 032, on the layouts of run 030). The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
 - The kit's technology LEF has no OVERLAP layer, so the abstract's outline stays a rectangle. The chip places the process monitor in the corner as fixed cells, where the block obstructs M6 and above only.
 - The grade's router report lists 408 violations on M8 around VSS vias (run 030), which sign-off's routing and drc checks pass.
 - On every level, drc ran on seeded windows only, lvs traced metal only (ASAP7 has no LVS deck), and no flat chip timing was run.
