@@ -158,8 +158,15 @@ The macros are clocked 53 to 57 ps ahead of the registers (plan: 60 ps,
 within 20 ps). The port budgets of the constraints count from the mean
 clock arrival at the registers, so the chip's tree must deliver ``clk`` and
 ``pclk`` to the block's clock pins at the insertion delay that its other
-registers on those clocks see, less the figures above. ``clk`` and ``pclk``
-are unrelated; the one crossing between them is inside the block.
+registers on those clocks see, less the figures above. The written SDC
+gives each budget one register's clock pin as its reference pin. On A0, B0
+and C0 that pin is a spare flip-flop's for ``clk``
+(``spare_033_11_sdfhx1/CLK``), and on the compact and six-level derivatives
+too (``spare_035_11_sdfhx1/CLK``, ``spare_021_11_sdfhx1/CLK``). A spare
+flip-flop stays on its leaf of the tree whether a metal change uses it or
+not, so the chip must keep the spare cells in the netlist it times.
+``clk`` and ``pclk`` are unrelated; the one crossing between them is
+inside the block.
 
 Timing margins
 --------------
