@@ -3,11 +3,12 @@ Integration notes for dba_sched
 
 What the chip needs to place, power, clock and time the eight copies of
 ``dba_sched``. The ports, registers and transfer rules are in the interface
-document; the floorplan, grid and clock plan are in the plan. Figures come
-from run 012, the release run of both revisions from an empty build on
-commit f9885ce, whose layout gave the same figures as run 005 (flow of
-commit 3bf82ae); see the runs table. The 1.0 GHz grade and the two
-derivatives have sections of their own at the end, with their own runs.
+document; the floorplan, grid and clock plan are in the plan. Figures of
+A0, B0 and C0 come from release 1.5 (run 033, commit 0202eba), whose
+databases are byte-identical to those that runs 030 and 031 made and
+judged after A0's mend, unless a figure names another run; see the runs
+table. The 1.0 GHz grade and the two derivatives have sections of their
+own at the end, with their own runs.
 
 Views
 -----
@@ -147,8 +148,8 @@ Clocks
      - Skew, SS
    * - ``clk``
      - 1,176 ps (850 MHz); 10 ns in scan shift
-     - 245.8 ps (233.9 to 257.4 ps)
-     - 23.5 ps over 8,255 registers
+     - 245.8 ps (234.0 to 257.4 ps)
+     - 23.4 ps over 8,255 registers
    * - ``pclk``
      - 10 ns
      - 106.0 ps (104.3 to 109.4 ps)
@@ -273,17 +274,17 @@ full description (section "Revision C0").
 session of its own, and ``make handover`` gathers them in
 ``build/handover/c0/`` with the database, the GDS, the spare map of the
 cells left, both proofs and the layer XOR against A0 and B0. The LEF, SDC,
-clocks and port budgets are A0's. The spare map lists the 36 spare cells in
-use by B0 and C0, and a later respin should draw its list against C0's
-routed netlist and that map.
+clocks and port budgets are A0's. The spare map lists the 49 spare cells in
+use by A0's mend, B0 and C0, and a later respin should draw its list
+against C0's routed netlist and that map.
 
 C0's timing, power and IR figures equal A0's within the record's 2%
-(run 026): setup +112.3 ps at SS, hold +22.7 ps at SS and +5.6 ps at FF,
+(run 033): setup +111.9 ps at SS, hold +22.7 ps at SS and +5.4 ps at FF,
 41.86 mW, IR drop VDD 1.55% and VSS 2.66% at the signed-off phase. The
-capacity loop's changed pin keeps +150.4 ps at SS (B0: +151.9 ps).
-Release 1.4 (run 028, commit 7a1325d) built C0 again from an empty build,
-with a routed DEF byte-for-byte run 026's, signed it off with the release
-bars and handed it over with the other five levels.
+capacity loop's changed pin keeps +149.6 ps at SS (B0: +152.0 ps).
+Release 1.5 (run 033, commit 0202eba) built C0 on the mended A0 again
+from an empty build, signed it off with the release bars and handed it
+over with the other five levels.
 
 The 1.0 GHz grade
 -----------------

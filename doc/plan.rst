@@ -372,12 +372,12 @@ The gate list (``eco/c0/gates.rst``) is drawn against B0's routed netlist:
      - 015
 
 The 10 cells are within the respin's 30. B0's NAND2 goes back to its tie
-net, so B0 and C0 together use 36 of the 1,100 spare cells and leave
-1,064. The change is a script on B0's routed database (``make c0-eco``,
+net, so B0 and C0 together use 36 of the 1,100 spare cells; with the 13 of
+A0's mend, 49 are used and 1,051 left. The change is a script on B0's routed database (``make c0-eco``,
 ``eco/c0/eco.tcl`` with ``eco/c0/spares.txt``) through the same ECO stage,
 which writes its own folder and routes only the changed nets again.
 
-B0's change left +151.9 ps at SS on the capacity loop's changed pin
+B0's change leaves +152.0 ps at SS (run 033) on the capacity loop's changed pin
 (``_26623_/A``). The switch replaces the NAND2 by an OAI21 whose third
 input is static through a map, so the loop's slack stays about the same.
 The bit to its copy and the copy to the loop are ordinary ``clk`` paths

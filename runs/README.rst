@@ -283,6 +283,14 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `033 <033-release-1.5.rst>`_
+     - Release 1.5, six levels after A0's mend with ``--release``, hand-over
+     - +112.3 (A0); +83.4, +116.7, +182.4 (grade, compact, six-level)
+     - 0
+     - +5.6 (FF, A0); +4.1, +7.4, +8.0 (FF)
+     - 0
+     - 0
+     - as recorded
 
 Releases
 --------
@@ -330,3 +338,9 @@ over. The date is that of the commit that added the release's record.
      - `028 <028-release-1.4.rst>`_
      - A0, B0, revision C0, 1.0 GHz grade, compact and six-level derivatives
      - ``SIGNOFF PASS`` on A0 (30 passed), B0 (31), C0 (31), the grade (30), the compact derivative (30) and the six-level derivative (30), own checks 56 passed, 0 failed, 1 pending (the six-level derivative's hold cells, so that level is not signed off)
+   * - 1.5
+     - 2026-12-25
+     - 0202eba
+     - `033 <033-release-1.5.rst>`_
+     - A0 with its mend, B0, C0, 1.0 GHz grade, compact and six-level derivatives
+     - ``SIGNOFF PASS`` on A0 (31 passed), B0 (31), C0 (31), the grade (30), the compact derivative (30) and the six-level derivative (30), own checks 64 passed, 0 failed, 3 pending (A0's and C0's spare flip-flops on ``pclk``, 2 against 8; the six-level derivative's hold cells, so that level is not signed off)

@@ -8,13 +8,13 @@
 
 ## Targets and results
 
-A figure comes from its column's run unless its cell names another. Run 030 laid out the grade and both derivatives again and made A0's mend, and run 031 signed every level off with `--release` on the sources of commit 1684059. "A0's" marks a figure that a metal-only level shares with A0. A dash marks a figure not given for that level.
+A figure comes from its column's run unless its cell names another. Run 030 laid out the grade and both derivatives again and made A0's mend, and run 031 signed them off on the sources of commit 1684059. Release 1.5 (run 033) rebuilt all six levels from an empty build on commit `0202eba`, byte-identical to runs 030 and 031, and passed each with `--release`. "A0's" marks a figure that a metal-only level shares with A0. A dash marks a figure not given for that level.
 
 | Target | A0 | B0 | C0 | Grade | Compact | Six-level |
 |---|---|---|---|---|---|---|
 | Layout, commit, run | frozen RTL, mend `1684059`, 030 | on A0's, `1684059`, 030 | on B0's, `1684059`, 030 | `1684059`, 030 | `1684059`, 030 | `1684059`, 030 |
-| Sign-off, run | `SIGNOFF PASS`, 31 passed with `--release` (031) | `SIGNOFF PASS`, 31 with `--release` (031) | `SIGNOFF PASS`, 31 with `--release` (031) | `SIGNOFF PASS`, 29 passed, record written (031) | `SIGNOFF PASS`, 29 passed, record written (031) | `SIGNOFF PASS`, 29 passed, record written (031); not signed off, hold-cell aim missed |
-| Releases before the mend | 1.0 to 1.4 (`7a1325d`, 028) | 1.0 to 1.4 | 1.4 | 1.1 to 1.4 | 1.2 to 1.4 | 1.3, 1.4 |
+| Sign-off, run | `SIGNOFF PASS`, 31 passed with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 30 with `--release` (033) | `SIGNOFF PASS`, 30 with `--release` (033) | `SIGNOFF PASS`, 30 with `--release` (033); not signed off, hold-cell aim missed |
+| Releases | 1.5 (`0202eba`, 033); before the mend 1.0 to 1.4 (`7a1325d`, 028) | 1.5; 1.0 to 1.4 | 1.5; 1.4 | 1.5; 1.1 to 1.4 | 1.5; 1.2 to 1.4 | 1.5; 1.3, 1.4 |
 | Core clock at SS, 0.63 V, 100 C | 1,176 ps | 1,176 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps |
 | Setup slack SS / FF, >= 0 (35 ps, 5% OCV) | +112.3 / +334.2 ps | +111.8 / +335.0 ps | +111.9 / +334.4 ps | +83.4 / +213.0 ps | +116.7 / +325.0 ps | +182.4 / +358.9 ps |
 | Hold slack SS / FF, >= 0 (8 ps, 6 ps margin) | +22.7 / +5.6 ps | +22.7 / +5.4 ps | +22.7 / +5.4 ps | +18.9 / +4.1 ps | +18.2 / +7.4 ps | +23.7 / +8.0 ps |
@@ -44,20 +44,21 @@ Each level has 1,100 spare cells. The integration notes give each level's views,
 
 Closed:
 
-- A0's mend (runs 030, 031). Two faults of the frozen RTL, a report's insert while `CTRL.ENABLE` is clear and an allocation of GrantSize 0 at zero credit, are mended by `eco/a0/rtl.patch` with `eco/a0/tb.patch` (the runs `enable_clear` and `zero_credit` fail without it) and in metal on 13 of A0's spare cells (`eco/a0/`). B0's and C0's metal changes are made on top, with their gate lists unchanged. A0, B0 and C0 pass sign-off with `--release` (run 031), A0 now with a `[frozen]` table on the routed A0. No ECO script or patch has become unneeded.
+- A0's mend (runs 030, 031). Two faults of the frozen RTL, a report's insert while `CTRL.ENABLE` is clear and an allocation of GrantSize 0 at zero credit, are mended by `eco/a0/rtl.patch` with `eco/a0/tb.patch` (the runs `enable_clear` and `zero_credit` fail without it) and in metal on 13 of A0's spare cells (`eco/a0/`). B0's and C0's metal changes are made on top, with their gate lists unchanged. All six levels pass the sign-off command with `--release` in release 1.5 (run 033), A0 with a `[frozen]` table on the routed A0. No ECO script or patch has become unneeded.
 - The abstract of every level leaves the keep-out open on every layer up to M5 (`make check-lef`), and every level has shift-mode SDC and timing models at SS and FF beside the functional ones.
 - The grade and both derivatives place at least 8 spare flip-flops on each of `clk` and `pclk` (run 030), and the spare map fails a level with fewer.
-- Releases 1.0 to 1.4, listed in the runs record (section "Releases"), hold the databases from before the mend. Release 1.4 is commit `7a1325d`, run 028.
+- Release 1.5 (commit `0202eba`, run 033) holds the mended levels: `make signoff SIGNOFF_FLAGS=--release` from an empty build gave `SIGNOFF PASS` on all six and own checks 64 passed, 0 failed, 3 pending (listed below), and `make handover` wrote every level's views and proofs (all 12 EQUIVALENT). Releases 1.0 to 1.4, listed in the runs record (section "Releases"), hold the databases from before the mend.
+- IR drop at other bump phases on the new layouts (run 032): within 0.02% of the earlier layouts' figures.
 - The specification, design review table, RTL, bench, constraints, layout flow to GDS, hand-off views and own checks.
 - The RTL of commit a031b57 is frozen. A change needs a reason from a report, a review or a failing test, and is a patch: A0's mend in `eco/a0/`, B0's changes in `eco/b0/`, C0's in `eco/c0/`.
 
 Open:
 
-- The grade and both derivatives are laid out again (run 030) and pass sign-off with `--record` (run 031), which writes their figures to `runs/signoff.csv`. The sign-off command refuses `--record` with `--release`, so their run with the release bars has not been made yet, and the mended levels have no release.
 - A0, B0 and C0 keep A0's placement, with 2 spare flip-flops on `pclk` against the aim of 8 (132 on `clk`), because A0's mend and B0's and C0's metal changes are drawn on it. Their spare maps fail on that rule alone, listed in `signoff/pending`.
 - The six-level derivative misses its own aim of 891 hold cells with 1,104 (run 030), so it is not signed off. The row stands in `signoff/pending`. Its hold slack at SS, +23.7 ps (run 031), now meets A0's +22.7 ps. Its `clk` skew is 29.5 ps against the 30 ps limit.
 - IR drop at other bump phases: every level holds 3% when the bump rows lie on the die's south edge (dy = 0 or 50 um), and exceeds it on one rail or both at every phase with dy = 25 or 75 um: A0 by up to 0.35% (run 018), the grade by 0.26%, the compact derivative by 0.13%, which misses its aim of 3% at every phase, and the six-level derivative by 0.66% (run 032, on the layouts of run 030). The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
 - The kit's technology LEF has no OVERLAP layer, so the abstract's outline stays a rectangle. The chip places the process monitor in the corner as fixed cells, where the block obstructs M6 and above only.
+- The written SDC gives each `clk` budget a spare flip-flop's clock pin as reference pin on A0, B0, C0 and both derivatives (integration notes, section "Clocks"), so the chip must keep the spare cells in the netlist it times.
 - The grade's router report lists 408 violations on M8 around VSS vias (run 030), which sign-off's routing and drc checks pass.
 - On every level, drc ran on seeded windows only, lvs traced metal only (ASAP7 has no LVS deck), and no flat chip timing was run.
 - One mutant of sign-off's draw survives on the six-level derivative (level 4 node 4's record without its reset, runs 021 and 031). By reasoning it cannot be seen at the ports, since the core reset spans at least two clock edges.
@@ -91,4 +92,4 @@ The machine's `signoff` command is the project's sign-off and a tool the project
 | `make check-lef` | The abstract leaves the keep-out open on M1 to M5 |
 | `make handover` | Every level's databases, views and proofs in `build/handover/` |
 
-`make ci` runs sign-off's bench, design and lock checks with coverage and mutants. For each level it runs synthesis and the layout flow through placement (for B0 the metal change on the routed A0, for C0 on B0's), the proofs, `signoff run --early` and the own checks, each own check also on its bad input. The 97 steps run in seven groups side by side, with logs in `build/ci/`. They passed in 3,629 s beside the sign-off runs of run 031 (commit d865ee4), the longest group being the compact derivative's and B0's. A0's and C0's spare maps pass there only while they fail on the listed clock minimum alone. The whole sign-off is not part of it. `build/` is never committed.
+`make ci` runs sign-off's bench, design and lock checks with coverage and mutants. For each level it runs synthesis and the layout flow through placement (for B0 the metal change on the routed A0, for C0 on B0's), the proofs, `signoff run --early` and the own checks, each own check also on its bad input. The 97 steps run in seven groups side by side, with logs in `build/ci/`. They passed in 1,423 s on a clean checkout of commit 0202eba, and in 3,629 s beside the sign-off runs of run 031 (commit d865ee4). A0's and C0's spare maps pass there only while they fail on the listed clock minimum alone. The whole sign-off is not part of it. `build/` is never committed.
