@@ -263,8 +263,9 @@ accepted at the cutoff edge, or before it, is processed before the map, and
 its insert (if any) is in the heap before the first entry of the map is
 popped, unless it waits at a full heap.
 
-Intake takes a report every 7 or 8 cycles, and a dropped report every 3 or
-4, while ``rpt_valid`` is held high and no window access holds the memories.
+Intake takes the next report 7 to 9 cycles after a report, and 2 cycles
+after a dropped one, while ``rpt_valid`` is held high and no window access
+holds the memories.
 
 Credit sweep
 ~~~~~~~~~~~~
