@@ -86,6 +86,27 @@ $(call STAGE_DB,$(C0_ECO_STAGE)): $(call STAGE_DB,eco) $(STAGE_COMMON) flow/eco.
 	  || { tail -n 40 $(RESULTS_DIR)/$(C0_ECO_STAGE)/eco.log; exit 1; }
 	tail -n 1 $(RESULTS_DIR)/$(C0_ECO_STAGE)/runtime.txt
 
+# Hold repair by ECO on the routed database, for a level whose settings
+# give HOLD_ECO_MARGIN (ps) and HOLD_ECO_CORNERS, the corners to repair at;
+# then the stage's timing reports at every corner in a session of their own
+HOLD_ECO_STAGE := eco_hold
+HOLD_ECO_ROUNDS ?= 3
+.PHONY: hold-eco hold-eco-gds
+hold-eco: $(call STAGE_DB,$(HOLD_ECO_STAGE))
+hold-eco-gds: $(RESULTS_DIR)/$(HOLD_ECO_STAGE)/$(DESIGN_NAME).gds
+$(call STAGE_DB,$(HOLD_ECO_STAGE)): $(call STAGE_DB,route) $(STAGE_COMMON) flow/hold_eco.tcl flow/stage_reports.tcl \
+  flow/timing_reports.tcl tools/hold_repair.tcl
+	test -n "$(HOLD_ECO_MARGIN)" -a -n "$(HOLD_ECO_CORNERS)" \
+	  || { echo "hold-eco: this level's settings give no HOLD_ECO_MARGIN or HOLD_ECO_CORNERS"; exit 1; }
+	mkdir -p $(RESULTS_DIR)/$(HOLD_ECO_STAGE)
+	CORNERS="$(HOLD_ECO_CORNERS)" HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_ROUNDS=$(HOLD_ECO_ROUNDS) \
+	  HOLD_REPAIR_TCL=tools/hold_repair.tcl $(PNR) -exit flow/hold_eco.tcl \
+	  > $(RESULTS_DIR)/$(HOLD_ECO_STAGE)/$(HOLD_ECO_STAGE).log 2>&1 \
+	  || { tail -n 40 $(RESULTS_DIR)/$(HOLD_ECO_STAGE)/$(HOLD_ECO_STAGE).log; exit 1; }
+	REPORT_STAGE=$(HOLD_ECO_STAGE) $(PNR) -exit flow/stage_reports.tcl > $(RESULTS_DIR)/$(HOLD_ECO_STAGE)/reports.log 2>&1 \
+	  || { tail -n 40 $(RESULTS_DIR)/$(HOLD_ECO_STAGE)/reports.log; exit 1; }
+	tail -n 1 $(RESULTS_DIR)/$(HOLD_ECO_STAGE)/runtime.txt
+
 # Each stage writes its DEF with its database
 $(RESULTS_DIR)/%/$(DESIGN_NAME).def: $(RESULTS_DIR)/%/$(DESIGN_NAME).odb ;
 
@@ -99,10 +120,11 @@ layout-image: $(LAYOUT_IMAGE_DEF)
 
 # Small picture of the routed layout for the README
 DOC_IMAGE ?= doc/layout.png
-doc-image: $(RESULTS_DIR)/route/$(DESIGN_NAME).def
+DOC_STAGE ?= route
+doc-image: $(RESULTS_DIR)/$(DOC_STAGE)/$(DESIGN_NAME).def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(DOC_IMAGE) LAYOUT_RESOLUTION=0.35 \
-	  $(OPENROAD) -exit -no_init flow/image.tcl > $(RESULTS_DIR)/route/doc_image.log 2>&1 \
-	  || { tail -n 20 $(RESULTS_DIR)/route/doc_image.log; exit 1; }
+	  $(OPENROAD) -exit -no_init flow/image.tcl > $(RESULTS_DIR)/$(DOC_STAGE)/doc_image.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/$(DOC_STAGE)/doc_image.log; exit 1; }
 
 # Congestion map of the global routes on the clock tree stage
 CONGESTION_IMAGE ?= $(RESULTS_DIR)/congestion/$(DESIGN_NAME)_congestion.png
@@ -241,7 +263,7 @@ GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 gds: $(GDS_FILE)
 eco-gds: $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds
 $(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/$(A0_ECO_STAGE)/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds \
-  $(RESULTS_DIR)/$(C0_ECO_STAGE)/$(DESIGN_NAME).gds: \
+  $(RESULTS_DIR)/$(C0_ECO_STAGE)/$(DESIGN_NAME).gds $(RESULTS_DIR)/$(HOLD_ECO_STAGE)/$(DESIGN_NAME).gds: \
   $(RESULTS_DIR)/%/$(DESIGN_NAME).gds: \
   $(RESULTS_DIR)/%/$(DESIGN_NAME).def scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
