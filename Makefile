@@ -347,13 +347,13 @@ handover:
 	$(MAKE) spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1 || true
 	$(MAKE) c0-equiv-synth c0-equiv c0-xor
 	$(MAKE) g1000-views
-	$(MAKE) g1000-spare-map SPARE_STAGE=route
+	$(MAKE) g1000-spare-map SPARE_STAGE=$(G1000_STAGE)
 	$(MAKE) g1000-equiv-synth
-	$(MAKE) g1000-equiv-place EQUIV_STAGE=route
+	$(MAKE) g1000-equiv-place EQUIV_STAGE=$(G1000_STAGE)
 	$(MAKE) compact-views
-	$(MAKE) compact-spare-map SPARE_STAGE=route
+	$(MAKE) compact-spare-map SPARE_STAGE=$(COMPACT_STAGE)
 	$(MAKE) compact-equiv-synth
-	$(MAKE) compact-equiv-place EQUIV_STAGE=route
+	$(MAKE) compact-equiv-place EQUIV_STAGE=$(COMPACT_STAGE)
 	$(MAKE) compact-pin-positions
 	$(MAKE) f6-views
 	$(MAKE) f6-spare-map SPARE_STAGE=route
@@ -380,17 +380,17 @@ handover:
 	cp $(C0_DIR)/equiv/eq/report.json $(HANDOVER_DIR)/c0/proof_layout_synthesis.json
 	cp $(C0_XOR_DIR)/xor_a0_c0.rpt $(C0_XOR_DIR)/xor_b0_c0.rpt $(HANDOVER_DIR)/c0/
 	mkdir -p $(HANDOVER_DIR)/g1000
-	cp $(G1000_DIR)/route/$(TOP).odb $(G1000_DIR)/route/$(TOP).def $(HANDOVER_DIR)/g1000/
-	cp $(addprefix $(G1000_DIR)/views/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/g1000/
-	cp $(G1000_DIR)/checks/spare/spare_map_route.rpt $(HANDOVER_DIR)/g1000/spare_map.rpt
+	cp $(G1000_DIR)/$(G1000_STAGE)/$(TOP).odb $(G1000_DIR)/$(G1000_STAGE)/$(TOP).def $(HANDOVER_DIR)/g1000/
+	cp $(addprefix $(G1000_DIR)/views_$(G1000_STAGE)/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/g1000/
+	cp $(G1000_DIR)/checks/spare/spare_map_$(G1000_STAGE).rpt $(HANDOVER_DIR)/g1000/spare_map.rpt
 	cp $(G1000_DIR)/synth/eq/report.json $(HANDOVER_DIR)/g1000/proof_synthesis_rtl.json
-	cp $(G1000_DIR)/route/equiv/eq/report.json $(HANDOVER_DIR)/g1000/proof_layout_synthesis.json
+	cp $(G1000_DIR)/$(G1000_STAGE)/equiv/eq/report.json $(HANDOVER_DIR)/g1000/proof_layout_synthesis.json
 	mkdir -p $(HANDOVER_DIR)/compact
-	cp $(COMPACT_DIR)/route/$(TOP).odb $(COMPACT_DIR)/route/$(TOP).def $(HANDOVER_DIR)/compact/
-	cp $(addprefix $(COMPACT_DIR)/views/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/compact/
-	cp $(COMPACT_DIR)/checks/spare/spare_map_route.rpt $(HANDOVER_DIR)/compact/spare_map.rpt
+	cp $(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).odb $(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def $(HANDOVER_DIR)/compact/
+	cp $(addprefix $(COMPACT_DIR)/views_$(COMPACT_STAGE)/$(TOP),$(HANDOVER_VIEWS)) $(HANDOVER_DIR)/compact/
+	cp $(COMPACT_DIR)/checks/spare/spare_map_$(COMPACT_STAGE).rpt $(HANDOVER_DIR)/compact/spare_map.rpt
 	cp $(COMPACT_DIR)/synth/eq/report.json $(HANDOVER_DIR)/compact/proof_synthesis_rtl.json
-	cp $(COMPACT_DIR)/route/equiv/eq/report.json $(HANDOVER_DIR)/compact/proof_layout_synthesis.json
+	cp $(COMPACT_DIR)/$(COMPACT_STAGE)/equiv/eq/report.json $(HANDOVER_DIR)/compact/proof_layout_synthesis.json
 	cp $(COMPACT_DIR)/pins/pin_positions.tcl $(HANDOVER_DIR)/compact/
 	mkdir -p $(HANDOVER_DIR)/f6
 	cp $(F6_DIR)/route/$(TOP).odb $(F6_DIR)/route/$(TOP).def $(HANDOVER_DIR)/f6/
@@ -590,13 +590,15 @@ c0-equiv: c0-synth c0-eco
 # constraints/dba_sched_g1000.sdc. Each g1000-TARGET runs TARGET of this
 # Makefile on the grade's sources and build folder, build/g1000.
 G1000_DIR := build/g1000
+# The grade's layout as handed over: hold repaired by ECO on the routed stage
+G1000_STAGE := eco_hold
 G1000 = FLOW_VARIANT=g1000 SYNTH_DIR=$(G1000_DIR)/synth SYNTH_SOURCES="$(addprefix $(B0_DIR)/,$(B0_RTL))" \
   SYNTH_SDC=constraints/dba_sched_g1000.sdc CHECKS_DIR=$(G1000_DIR)/checks \
   FEED_POINTS=signoff/dba_sched_g1000.feed.toml SIGNOFF_CONFIG=signoff/dba_sched_g1000.toml \
-  DOC_IMAGE=doc/layout_g1000.png
+  DOC_IMAGE=doc/layout_g1000.png VIEW_STAGE=$(G1000_STAGE) DOC_STAGE=$(G1000_STAGE)
 G1000_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
   feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views check-lef \
-  layout-image grid-image doc-image congestion-map
+  layout-image grid-image doc-image congestion-map hold-eco hold-eco-gds
 .PHONY: $(addprefix g1000-,$(G1000_TARGETS)) g1000-signoff g1000-signoff-run g1000-own-checks g1000-release
 
 $(addprefix g1000-,$(G1000_TARGETS)): g1000-%: $(B0_RTL_STAMP)
@@ -655,7 +657,7 @@ grade-sdc: $(GRADE_SDC_BUILT)
 # Whole sign-off of the grade alone: its stages to GDS, the sign-off command,
 # then own checks
 g1000-signoff: pin-list-built grade-sdc-built
-	$(MAKE) g1000-gds g1000-feed-built
+	$(MAKE) g1000-hold-eco-gds g1000-feed-built
 	$(MAKE) g1000-signoff-run
 	$(MAKE) g1000-own-checks
 
@@ -663,12 +665,13 @@ g1000-signoff-run:
 	signoff run signoff/dba_sched_g1000.toml --out build/signoff/dba_sched-g1000
 
 g1000-own-checks:
-	$(MAKE) g1000-scan-shift SCAN_STAGE=route
-	$(MAKE) g1000-xcheck XCHECK_NETLIST=$(G1000_DIR)/route/$(TOP).v
-	$(MAKE) g1000-spare-map SPARE_STAGE=route
-	$(MAKE) g1000-check-slvt SLVT_DEF=$(G1000_DIR)/route/$(TOP).def
-	$(MAKE) g1000-check-keepout KEEPOUT_DEF=$(G1000_DIR)/route/$(TOP).def
-	$(MAKE) g1000-clock-report CLOCK_STAGE=route
+	$(MAKE) g1000-scan-shift SCAN_STAGE=$(G1000_STAGE)
+	$(MAKE) g1000-xcheck XCHECK_NETLIST=$(G1000_DIR)/$(G1000_STAGE)/$(TOP).v
+	$(MAKE) g1000-spare-map SPARE_STAGE=$(G1000_STAGE)
+	$(MAKE) g1000-check-slvt SLVT_DEF=$(G1000_DIR)/$(G1000_STAGE)/$(TOP).def
+	$(MAKE) g1000-check-keepout KEEPOUT_DEF=$(G1000_DIR)/$(G1000_STAGE)/$(TOP).def
+	$(MAKE) g1000-clock-report CLOCK_STAGE=$(G1000_STAGE)
+	$(MAKE) hold-aims HOLD_AIMS_LEVEL=dba_sched-g1000
 
 # The compact derivative: revision B0's function at 850 MHz, synthesized and
 # laid out afresh in a smaller outline (1.6:1 at 70% starting utilization).
@@ -676,12 +679,15 @@ g1000-own-checks:
 # Each compact-TARGET runs TARGET of this Makefile on the derivative's
 # sources and build folder, build/compact.
 COMPACT_DIR := build/compact
+# The derivative's layout as handed over: hold repaired by ECO on the routed stage
+COMPACT_STAGE := eco_hold
 COMPACT = FLOW_VARIANT=compact SYNTH_DIR=$(COMPACT_DIR)/synth SYNTH_SOURCES="$(addprefix $(B0_DIR)/,$(B0_RTL))" \
   CHECKS_DIR=$(COMPACT_DIR)/checks FEED_POINTS=signoff/dba_sched_compact.feed.toml \
-  SIGNOFF_CONFIG=signoff/dba_sched_compact.toml DOC_IMAGE=doc/layout_compact.png
+  SIGNOFF_CONFIG=signoff/dba_sched_compact.toml DOC_IMAGE=doc/layout_compact.png \
+  VIEW_STAGE=$(COMPACT_STAGE) DOC_STAGE=$(COMPACT_STAGE)
 COMPACT_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
   feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views check-lef \
-  layout-image grid-image doc-image congestion-map
+  layout-image grid-image doc-image congestion-map hold-eco hold-eco-gds
 .PHONY: $(addprefix compact-,$(COMPACT_TARGETS)) compact-signoff compact-signoff-run compact-own-checks
 
 $(addprefix compact-,$(COMPACT_TARGETS)): compact-%: $(B0_RTL_STAMP)
@@ -710,9 +716,40 @@ compact-check-pins-bad:
 	  || { cat $(COMPACT_PINS_DIR)/reordered.log; echo "compact-check-pins-bad: the check failed, but not on the west edge's order"; exit 1; }
 	echo "compact-check-pins-bad: failed on the reordered clock pin as expected"
 
+# Hold slack of a level's sign-off run against the plan's hold aims: the
+# 6 ps repair margin at SS and FF on every level and, with
+# HOLD_AIMS_ARGS=$(HOLD_AIMS_A0), A0's hold slack at both corners too
+HOLD_AIM_PS := 6
+HOLD_AIMS = python3 scripts/hold_aims.py --min $(HOLD_AIM_PS)
+HOLD_AIMS_LEVEL ?= $(TOP)
+HOLD_AIMS_A0 = --at-least build/signoff/$(TOP)/report.json
+.PHONY: hold-aims hold-aims-bad
+hold-aims:
+	$(HOLD_AIMS) build/signoff/$(HOLD_AIMS_LEVEL)/report.json --level $(HOLD_AIMS_LEVEL) $(HOLD_AIMS_ARGS)
+
+# The check must fail on a report with FF under the margin, on one whose SS
+# lies under A0's, on one without FF, on another level's and on none
+HOLD_AIMS_BAD_DIR = $(CHECKS_DIR)/hold_aims
+define hold_aims_fails
+	if $(HOLD_AIMS) $(2) > $(HOLD_AIMS_BAD_DIR)/$(1).log 2>&1; then \
+	  cat $(HOLD_AIMS_BAD_DIR)/$(1).log; echo "hold-aims-bad: $(1) passed"; exit 1; fi
+	grep "^FAIL" $(HOLD_AIMS_BAD_DIR)/$(1).log
+	grep -q "^FAIL hold-aims: $(3)" $(HOLD_AIMS_BAD_DIR)/$(1).log \
+	  || { echo "hold-aims-bad: $(1) failed, but not on '$(3)'"; exit 1; }
+endef
+hold-aims-bad:
+	mkdir -p $(HOLD_AIMS_BAD_DIR)
+	$(call hold_aims_fails,low_ff,tests/cases/hold_aims_low.json --level dba_sched-low,dba_sched-low: FF +4.1 ps under the 6 ps margin)
+	$(call hold_aims_fails,under_a0,tests/cases/hold_aims_low.json --level dba_sched-low --at-least tests/cases/hold_aims_a0.json,.*SS +18.2 ps under dba_sched's +22.7 ps)
+	$(call hold_aims_fails,no_ff,tests/cases/hold_aims_no_ff.json --level dba_sched-low,.* gives no hold slack at FF)
+	$(call hold_aims_fails,other_level,tests/cases/hold_aims_a0.json --level dba_sched-low,.* is the report of 'dba_sched')
+	rm -f $(HOLD_AIMS_BAD_DIR)/missing.json
+	$(call hold_aims_fails,missing,$(HOLD_AIMS_BAD_DIR)/missing.json --level dba_sched-low,cannot read)
+	echo "hold_aims failed on every bad report as expected"
+
 # Hold cells of a layout, with the shares on shift, data and macro paths.
 # The derivative aims at half of A0's 4,305 hold cells at most.
-HOLD_DEF ?= $(COMPACT_DIR)/route/$(TOP).def
+HOLD_DEF ?= $(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def
 HOLD_MAX ?= 2152
 HOLD_CHECK = python3 scripts/hold_cells.py $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 .PHONY: hold-cells compact-hold-cells compact-hold-cells-bad
@@ -721,7 +758,7 @@ hold-cells:
 	$(HOLD_CHECK) $(HOLD_DEF) --max $(HOLD_MAX) --report $(basename $(HOLD_DEF))_hold_cells.rpt
 
 compact-hold-cells:
-	$(MAKE) hold-cells HOLD_DEF=$(COMPACT_DIR)/route/$(TOP).def
+	$(MAKE) hold-cells HOLD_DEF=$(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def
 
 # A0's routed layout, with its 4,305 hold cells, must fail the derivative's count
 compact-hold-cells-bad: $(RESULTS_DIR)/route/$(TOP).def
@@ -747,7 +784,7 @@ compact-check-floorplan-bad: $(RESULTS_DIR)/place/$(TOP).def
 # Whole sign-off of the derivative alone: its stages to GDS, the sign-off
 # command, then own checks
 compact-signoff:
-	$(MAKE) compact-gds compact-feed-built
+	$(MAKE) compact-hold-eco-gds compact-feed-built
 	$(MAKE) compact-signoff-run
 	$(MAKE) compact-own-checks
 
@@ -755,22 +792,23 @@ compact-signoff-run:
 	signoff run signoff/dba_sched_compact.toml --out build/signoff/dba_sched-compact
 
 compact-own-checks:
-	$(MAKE) compact-check-pins COMPACT_PINS_DEF=$(COMPACT_DIR)/route/$(TOP).def
+	$(MAKE) compact-check-pins COMPACT_PINS_DEF=$(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def
 	$(MAKE) compact-check-floorplan
 	$(MAKE) compact-equiv-synth
-	$(MAKE) compact-equiv-place EQUIV_STAGE=route
-	$(MAKE) compact-scan-shift SCAN_STAGE=route
-	$(MAKE) compact-xcheck XCHECK_NETLIST=$(COMPACT_DIR)/route/$(TOP).v
-	$(MAKE) compact-spare-map SPARE_STAGE=route
-	$(MAKE) compact-check-slvt SLVT_DEF=$(COMPACT_DIR)/route/$(TOP).def
-	$(MAKE) compact-check-keepout KEEPOUT_DEF=$(COMPACT_DIR)/route/$(TOP).def
-	$(MAKE) compact-clock-report CLOCK_STAGE=route
+	$(MAKE) compact-equiv-place EQUIV_STAGE=$(COMPACT_STAGE)
+	$(MAKE) compact-scan-shift SCAN_STAGE=$(COMPACT_STAGE)
+	$(MAKE) compact-xcheck XCHECK_NETLIST=$(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).v
+	$(MAKE) compact-spare-map SPARE_STAGE=$(COMPACT_STAGE)
+	$(MAKE) compact-check-slvt SLVT_DEF=$(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def
+	$(MAKE) compact-check-keepout KEEPOUT_DEF=$(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def
+	$(MAKE) compact-clock-report CLOCK_STAGE=$(COMPACT_STAGE)
 	$(MAKE) compact-hold-cells
+	$(MAKE) hold-aims HOLD_AIMS_LEVEL=dba_sched-compact HOLD_AIMS_ARGS="$(HOLD_AIMS_A0)"
 
 # The derivative's pin positions, as place_pin commands, for the integration
 # notes and the hand-over
 .PHONY: compact-pin-positions
-compact-pin-positions: $(COMPACT_DIR)/route/$(TOP).def
+compact-pin-positions: $(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def
 	mkdir -p $(COMPACT_PINS_DIR)
 	python3 scripts/pin_list.py $< $(COMPACT_PINS_DIR)/pin_positions.tcl "the compact derivative's routed layout"
 
@@ -945,6 +983,7 @@ f6-own-checks:
 	$(MAKE) f6-check-keepout KEEPOUT_DEF=$(F6_DIR)/route/$(TOP).def
 	$(MAKE) f6-clock-report CLOCK_STAGE=route
 	$(MAKE) f6-hold-cells
+	$(MAKE) hold-aims HOLD_AIMS_LEVEL=dba_sched-f6 HOLD_AIMS_ARGS="$(HOLD_AIMS_A0)"
 
 # IR drop of the derivative with the bump checkerboard moved over the die
 f6-ir-phases:

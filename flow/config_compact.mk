@@ -40,3 +40,12 @@ export SCAN_ARRIVAL_BIN = 4
 # Macro M8 straps cover the stacks' M8 pads at the macro edges, which the
 # narrower channels bring within the spacing rule of the straps' ends
 export PDN_MACRO_STRAP_PADS = cover
+
+# Hold repair by ECO on the routed stage (flow/hold_eco.tcl) at SS alone,
+# to A0's hold slack at SS (+22.7 ps), which the routed stage missed on one
+# path, scan_in[1] into the first flip-flop of chain 1 (+18.2 ps at
+# sign-off, +20.8 ps in the flow). With 2.6 ps for that gap and 0.7 ps in
+# hand the repair aims at 26 ps. FF meets both of its aims already (+7.4 ps
+# against 6 ps and A0's +5.6 ps), and added delay only raises it.
+export HOLD_ECO_MARGIN = 26
+export HOLD_ECO_CORNERS = slow

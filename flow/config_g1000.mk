@@ -27,3 +27,11 @@ export MACRO_SOUTH_ROW = state0:MY | state1:R0 state2:MY | state3:R0 level9:MY |
 # register field on the APB side, or a small state change on the core side,
 # needs up to 8.
 export SPARE_FLOPS_PER_CLOCK = 8
+
+# Hold repair by ECO on the routed stage (flow/hold_eco.tcl) at both
+# corners, to the plan's 6 ps beyond the 8 ps uncertainty at FF. The flow
+# read the routed stage's port paths into u_regs up to 2.1 ps above
+# sign-off's FF reading (apb_pwdata[7]: +6.2 against +4.1 ps), and its
+# register paths within 0.4 ps, so the repair aims at 9 ps, 0.9 ps in hand.
+export HOLD_ECO_MARGIN = 9
+export HOLD_ECO_CORNERS = slow fast

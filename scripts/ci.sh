@@ -134,6 +134,7 @@ group_a0-checks() {
   step keepout-check-fails make check-keepout-bad
   step slvt-check-fails make check-slvt-bad
   step clock-check-fails make clock-report-bad
+  step hold-aims-check-fails make hold-aims-bad
   step reset-xcheck make xcheck
   step reset-check-fails make xcheck-bad
 

@@ -68,6 +68,7 @@ not_judged() {
 # Revision A0: synthesis, layout to GDS, sign-off, own checks
 if $make_command gds a0-eco-gds feed-built a0-sources a0-synth; then
   judge dba_sched signoff/dba_sched.toml
+  own hold-aims $make_command hold-aims HOLD_AIMS_LEVEL=dba_sched
   own a0-bench $make_command a0-sim
   own a0-synthesis-proof $make_command a0-equiv-synth
   own a0-layout-proof $make_command a0-equiv
@@ -86,6 +87,7 @@ fi
 # Revision B0: the metal change on A0's routed database, sign-off, own checks
 if $make_command eco-gds b0-sources b0-synth; then
   judge dba_sched-b0 signoff/dba_sched_b0.toml
+  own b0-hold-aims $make_command hold-aims HOLD_AIMS_LEVEL=dba_sched-b0
   own b0-bench $make_command b0-sim
   own b0-synthesis-proof $make_command b0-equiv-synth
   own b0-layout-proof $make_command b0-equiv
@@ -101,6 +103,7 @@ fi
 # Revision C0: the metal change on B0's routed database, sign-off, own checks
 if $make_command c0-eco-gds c0-sources c0-synth; then
   judge dba_sched-c0 signoff/dba_sched_c0.toml
+  own c0-hold-aims $make_command hold-aims HOLD_AIMS_LEVEL=dba_sched-c0
   own c0-bench $make_command c0-sim
   own c0-synthesis-proof $make_command c0-equiv-synth
   own c0-layout-proof $make_command c0-equiv
@@ -118,37 +121,41 @@ else
   not_judged dba_sched-c0 "the C0 metal change did not build"
 fi
 
-# The 1.0 GHz grade: B0's function laid out afresh, sign-off, own checks
-if $make_command pin-list-built grade-sdc-built && $make_command g1000-gds g1000-feed-built; then
+# The 1.0 GHz grade: B0's function laid out afresh with hold repaired by ECO
+# on the routed stage, sign-off, own checks
+if $make_command pin-list-built grade-sdc-built && $make_command g1000-hold-eco-gds g1000-feed-built; then
   judge dba_sched-g1000 signoff/dba_sched_g1000.toml
-  own g1000-pins $make_command g1000-check-pins PINS_DEF=build/g1000/route/dba_sched.def
+  own g1000-hold-aims $make_command hold-aims HOLD_AIMS_LEVEL=dba_sched-g1000
+  own g1000-pins $make_command g1000-check-pins PINS_DEF=build/g1000/eco_hold/dba_sched.def
   own g1000-floorplan $make_command g1000-check-floorplan
   own g1000-synthesis-proof $make_command g1000-equiv-synth
-  own g1000-layout-proof $make_command g1000-equiv-place EQUIV_STAGE=route
-  own g1000-scan-shift $make_command g1000-scan-shift SCAN_STAGE=route
-  own g1000-reset-xcheck $make_command g1000-xcheck XCHECK_NETLIST=build/g1000/route/dba_sched.v
-  own g1000-spare-map $make_command g1000-spare-map SPARE_STAGE=route
-  own g1000-slvt $make_command g1000-check-slvt SLVT_DEF=build/g1000/route/dba_sched.def
-  own g1000-keepout $make_command g1000-check-keepout KEEPOUT_DEF=build/g1000/route/dba_sched.def
-  own g1000-clock-report $make_command g1000-clock-report CLOCK_STAGE=route
+  own g1000-layout-proof $make_command g1000-equiv-place EQUIV_STAGE=eco_hold
+  own g1000-scan-shift $make_command g1000-scan-shift SCAN_STAGE=eco_hold
+  own g1000-reset-xcheck $make_command g1000-xcheck XCHECK_NETLIST=build/g1000/eco_hold/dba_sched.v
+  own g1000-spare-map $make_command g1000-spare-map SPARE_STAGE=eco_hold
+  own g1000-slvt $make_command g1000-check-slvt SLVT_DEF=build/g1000/eco_hold/dba_sched.def
+  own g1000-keepout $make_command g1000-check-keepout KEEPOUT_DEF=build/g1000/eco_hold/dba_sched.def
+  own g1000-clock-report $make_command g1000-clock-report CLOCK_STAGE=eco_hold
   own g1000-lef-keepout bash -c "$make_command g1000-views && $make_command g1000-check-lef"
 else
   not_judged dba_sched-g1000 "the grade's layout did not build"
 fi
 
-# The compact derivative: B0's function in a smaller outline, sign-off, own checks
-if $make_command pin-list-built && $make_command compact-gds compact-feed-built; then
+# The compact derivative: B0's function in a smaller outline with hold
+# repaired by ECO on the routed stage, sign-off, own checks
+if $make_command pin-list-built && $make_command compact-hold-eco-gds compact-feed-built; then
   judge dba_sched-compact signoff/dba_sched_compact.toml
-  own compact-pins $make_command compact-check-pins COMPACT_PINS_DEF=build/compact/route/dba_sched.def
+  own compact-hold-aims $make_command hold-aims HOLD_AIMS_LEVEL=dba_sched-compact HOLD_AIMS_ARGS="--at-least build/signoff/dba_sched/report.json"
+  own compact-pins $make_command compact-check-pins COMPACT_PINS_DEF=build/compact/eco_hold/dba_sched.def
   own compact-floorplan $make_command compact-check-floorplan
   own compact-synthesis-proof $make_command compact-equiv-synth
-  own compact-layout-proof $make_command compact-equiv-place EQUIV_STAGE=route
-  own compact-scan-shift $make_command compact-scan-shift SCAN_STAGE=route
-  own compact-reset-xcheck $make_command compact-xcheck XCHECK_NETLIST=build/compact/route/dba_sched.v
-  own compact-spare-map $make_command compact-spare-map SPARE_STAGE=route
-  own compact-slvt $make_command compact-check-slvt SLVT_DEF=build/compact/route/dba_sched.def
-  own compact-keepout $make_command compact-check-keepout KEEPOUT_DEF=build/compact/route/dba_sched.def
-  own compact-clock-report $make_command compact-clock-report CLOCK_STAGE=route
+  own compact-layout-proof $make_command compact-equiv-place EQUIV_STAGE=eco_hold
+  own compact-scan-shift $make_command compact-scan-shift SCAN_STAGE=eco_hold
+  own compact-reset-xcheck $make_command compact-xcheck XCHECK_NETLIST=build/compact/eco_hold/dba_sched.v
+  own compact-spare-map $make_command compact-spare-map SPARE_STAGE=eco_hold
+  own compact-slvt $make_command compact-check-slvt SLVT_DEF=build/compact/eco_hold/dba_sched.def
+  own compact-keepout $make_command compact-check-keepout KEEPOUT_DEF=build/compact/eco_hold/dba_sched.def
+  own compact-clock-report $make_command compact-clock-report CLOCK_STAGE=eco_hold
   own compact-hold-cells $make_command compact-hold-cells
   own compact-lef-keepout bash -c "$make_command compact-views && $make_command compact-check-lef"
 else
@@ -158,6 +165,7 @@ fi
 # The six-level derivative: B0's function at FLOP_LEVELS 6, sign-off, own checks
 if $make_command pin-list-built && $make_command f6-gds f6-feed-built; then
   judge dba_sched-f6 signoff/dba_sched_f6.toml
+  own f6-hold-aims $make_command hold-aims HOLD_AIMS_LEVEL=dba_sched-f6 HOLD_AIMS_ARGS="--at-least build/signoff/dba_sched/report.json"
   own f6-pins $make_command f6-check-pins F6_PINS_DEF=build/f6/route/dba_sched.def
   own f6-floorplan $make_command f6-check-floorplan
   own f6-synthesis-proof $make_command f6-equiv-synth

@@ -6,8 +6,8 @@ design = "designs/dba_sched_compact.json"
 # laid out afresh in a smaller outline
 [files]
 synth = "build/compact/synth/dba_sched.v"
-def = "build/compact/route/dba_sched.def"
-gds = "build/compact/route/dba_sched.gds"
+def = "build/compact/eco_hold/dba_sched.def"
+gds = "build/compact/eco_hold/dba_sched.gds"
 
 # Feed points, written by scripts/feed_points.py from the derivative's floorplan
 [[rebuilt]]

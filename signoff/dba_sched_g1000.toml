@@ -6,8 +6,8 @@ design = "designs/dba_sched_g1000.json"
 # at a 1,000 ps core clock in A0's outline and with A0's pins
 [files]
 synth = "build/g1000/synth/dba_sched.v"
-def = "build/g1000/route/dba_sched.def"
-gds = "build/g1000/route/dba_sched.gds"
+def = "build/g1000/eco_hold/dba_sched.def"
+gds = "build/g1000/eco_hold/dba_sched.gds"
 
 [[mode]]
 name = "func"
