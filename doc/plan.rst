@@ -603,6 +603,17 @@ cost 2,326 more hold cells (4,305 in all, most on the scan shift paths) and
 about 135 um\ :sup:`2` of cell area. The integration notes give the slack that
 results and the views that the chip times the block with.
 
+The flow repairs hold on the global routes. Extracted wires, and port
+budgets taken against the routed clock arrivals, read a few ps less at
+sign-off. A level laid out afresh therefore repairs hold once more on its
+routed database, by ECO (``flow/hold_eco.tcl``, stage ``eco_hold``): on
+extracted wires, at the corners that miss an aim, to the aim plus the gap
+between the flow's and sign-off's readings of the routed stage, with no
+padding of the ends that meet it. The grade and the compact derivative take
+that stage. A0, B0 and C0 keep A0's placement, on which A0's mend and the
+metal changes are drawn, and miss the aim at FF; ``signoff/pending`` lists
+each miss.
+
 The 1.0 GHz grade
 -----------------
 
@@ -705,7 +716,11 @@ Floorplan and clock
   south-east corner. The north row follows the state banks as in A0.
 - Clock tree, macro clock advance (60 ps, within 20 ps), hold margin (6 ps
   beyond the 8 ps uncertainty) and Vt mix as A0's: the synthesized netlist
-  already closes the clock with them.
+  already closes the clock with them. Hold is repaired once more by ECO on
+  the routed database, at both corners, to 9 ps: the 6 ps aim, the 2.1 ps
+  by which the flow read the APB inputs into ``u_regs`` above sign-off on
+  the routed stage (its register paths agreed within 0.4 ps), and 0.9 ps
+  in hand.
 - Spares, chains and clock gates as A0's settings give them for the
   grade's netlist.
 
@@ -742,12 +757,12 @@ R11 name what covers each finding on the derivative.
 Outline
 ~~~~~~~
 
-The floorplan sizes the core from B0's scan netlist (4,441.2 um\ :sup:`2`
-of cells after the scan swap) and the 8,612.5 um\ :sup:`2` of macros:
-13,053.7 / 0.70 = 18,648 um\ :sup:`2`. At a height over width of 0.625 the
-height is 108.0 um (50 steps of 2.16 um) and the width 172.638 um (rounded
-down to the site), so the starting utilization is 70.0%. With A0's
-2.16 um margin the die is 176.958 x 112.32 um.
+The floorplan sizes the core from the scan netlist of the mended B0 RTL
+(4,437.3 um\ :sup:`2` of cells after the scan swap) and the 8,612.5 um\
+:sup:`2` of macros: 13,049.8 / 0.70 = 18,643 um\ :sup:`2`. At a height over
+width of 0.625 the height is 108.0 um (50 steps of 2.16 um) and the width
+172.584 um (rounded down to the site), so the starting utilization is
+70.0%. With A0's 2.16 um margin the die is 176.904 x 112.32 um.
 
 .. list-table::
    :header-rows: 1
@@ -757,13 +772,13 @@ down to the site), so the starting utilization is 70.0%. With A0's
      - Derivative
    * - Die (um)
      - 200.502 x 127.44
-     - 176.958 x 112.32
+     - 176.904 x 112.32
    * - Die area (um\ :sup:`2`)
      - 25,552
-     - 19,876
+     - 19,870
    * - Core area (um\ :sup:`2`)
      - 24,154
-     - 18,645
+     - 18,639
    * - Starting utilization
      - 54.0%
      - 70.0%
@@ -771,8 +786,8 @@ down to the site), so the starting utilization is 70.0%. With A0's
      - 36%
      - 46%
 
-Each copy saves 5,676 um\ :sup:`2` (22.2%), and eight copies save
-45,408 um\ :sup:`2`. The cells take 44% of the area that the macros leave,
+Each copy saves 5,682 um\ :sup:`2` (22.2%), and eight copies save
+45,456 um\ :sup:`2`. The cells take 44% of the area that the macros leave,
 and about half of it once the clock tree, hold repair and spares are in.
 
 Floorplan
@@ -812,7 +827,7 @@ and 60 to 68 um), which carry their wiring over the full height.
    :alt: Routed layout of the compact derivative
 
    Routed layout of the compact derivative (``make compact-doc-image``),
-   176.958 x 112.32 um.
+   176.904 x 112.32 um.
 
 Pins
 ~~~~
@@ -919,9 +934,14 @@ the flops. Hold is then repaired as in A0, with the 8 ps uncertainty and
 the 6 ps margin. The aim is at most half of A0's hold cells (2,152), with
 hold slack at least A0's at both corners.
 
-The reordered chains took the hold cells from A0's 4,305 to 891, 313 of
-them on shift paths against A0's 3,410, with hold slack of +25.8 ps at SS
-and +7.3 ps at FF (run 017).
+On the routed stage one path stays under A0's hold slack at SS:
+``scan_in[1]`` into the first flip-flop of chain 1, whose budget is taken
+against the mean clock arrival. Hold is therefore repaired once more by
+ECO on the routed database, at SS alone, to 26 ps: A0's +22.7 ps, the
+2.6 ps by which the flow read that path above sign-off, and 0.7 ps in
+hand. FF meets both aims before the ECO, and added delay only raises it.
+The integration notes give the hold cells and slack of the layout handed
+over.
 
 Clock and spares
 ~~~~~~~~~~~~~~~~
@@ -969,9 +989,9 @@ with forwarding for the write in flight, so throughput is unchanged.
 Outline
 ~~~~~~~
 
-The floorplan sizes the core from the scan netlist at 6 (3,453.6 um\
+The floorplan sizes the core from the scan netlist at 6 (3,451.9 um\
 :sup:`2` of cells after the scan swap) and the 17 macros (8,748.7 um\
-:sup:`2`): 12,202.3 / 0.70 = 17,432 um\ :sup:`2`. At a height over width of
+:sup:`2`): 12,200.6 / 0.70 = 17,429 um\ :sup:`2`. At a height over width of
 0.625 the height is 103.68 um (48 steps of 2.16 um) and the width
 168.102 um, so the starting utilization is 70.0%. With the 2.16 um margin
 the die is 172.422 x 108.0 um.
@@ -985,22 +1005,22 @@ the die is 172.422 x 108.0 um.
      - Six-level
    * - Die (um)
      - 200.502 x 127.44
-     - 176.958 x 112.32
+     - 176.904 x 112.32
      - 172.422 x 108.0
    * - Die area (um\ :sup:`2`)
      - 25,552
-     - 19,876
+     - 19,870
      - 18,622
    * - Core area (um\ :sup:`2`)
      - 24,154
-     - 18,645
+     - 18,639
      - 17,429
    * - Cells after scan, macros (um\ :sup:`2`)
-     - 4,441, 8,612
-     - 4,441, 8,612
-     - 3,454, 8,749
+     - 4,433, 8,612
+     - 4,437, 8,612
+     - 3,452, 8,749
 
-Each copy is 1,254 um\ :sup:`2` (6.3%) smaller than the compact
+Each copy is 1,248 um\ :sup:`2` (6.3%) smaller than the compact
 derivative and 6,930 um\ :sup:`2` (27.1%) smaller than A0, 2.0% under the
 limit. A taller band between the macro rows cannot be had within it: a
 24 um band needs a 108 um core, which at 1.6:1 gives a die of about
@@ -1112,7 +1132,7 @@ against the compact derivative's 41.9 mW (36.3 mW). The fakeram Liberty
 charges every macro the same energy per clock, about 2.4 mW whatever its
 size, so the two 32x46 macros add 4.8 mW, while 2,237 fewer flip-flops and
 64 fewer clock gates save 0.3 mW in the logic. The derivative trades
-4.5 mW (10.8%) for 1,254 um\ :sup:`2`. By the specification's assumption of
+4.5 mW (10.8%) for 1,248 um\ :sup:`2`. By the specification's assumption of
 1.0 mW for a smaller macro the rise would be about 1.7 mW.
 
 Each 32x46 macro draws about 3.4 mA in 68 um\ :sup:`2`, the densest load
@@ -1136,44 +1156,24 @@ integration notes state the placement rule.
 Chains, clock, hold and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 6,055 ``clk`` registers and the spare flip-flops form seven ``clk``
-chains of 864 and 865, and the ``pclk`` flip-flops keep their own chain
-(101), so no chain changes clock (R14). The chains are ordered after the
-clock tree by leaf and arrival, as in the compact derivative. Skew is
-21.1 ps on ``clk`` and 8.8 ps on ``pclk``, and the 17 macros are 53.8 to
-59.9 ps ahead of the registers at SS.
+The ``clk`` registers and the spare flip-flops form seven ``clk`` chains
+of equal length, and the ``pclk`` flip-flops keep their own chain, so no
+chain changes clock (R14). The chains are ordered after the clock tree by
+leaf and arrival, as in the compact derivative.
 
-The aim was at most the compact derivative's 891 hold cells, with hold
-slack at least A0's at SS and FF and the same 8 ps uncertainty and 6 ps
-margin. Both aims are missed (run 021). The layout holds 977 hold cells,
-356 on data inputs, 321 at macro inputs (the two new macros add 106 inputs
-with a 50 ps hold), 171 on shift paths and 129 elsewhere. Hold slack is
-+21.5 ps at SS, 1.2 ps under A0's +22.7, and +6.6 ps at FF, over A0's
-+5.6. The worst hold paths are APB inputs into ``u_regs``, whose ``pclk``
-flip-flops spread along the north row's channels toward the register core,
-which gives the ``pclk`` tree 140 ps of latency against 95 ps in the
-compact derivative. Three attempts were made on the count:
+The aims are at most 891 hold cells, the compact derivative's count when
+the aim was set (run 017), and hold slack at least A0's at SS and FF, with
+the same 8 ps uncertainty and 6 ps margin. The two level-6 macros add 106
+inputs with a 50 ps hold. Hold repair leaves HB1 out of its delay cells
+(``flow/config_f6.mk``): on the layout of run 021 that gave the fewest hold
+cells of the four settings tried, against HB1 to HB4, capturing flip-flops
+moved onto their launching flip-flop's leaf, and the macro tree aimed at
+70 ps of advance. The hold-slack aim is met; the hold-cell aim is not, and
+stays open as a row of ``signoff/pending``. The integration notes give the
+hold cells, slack, skew and macro advance of the layout handed over.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Attempt
-     - Hold cells
-   * - None (delay cells HB1 to HB4)
-     - 1,165
-   * - Capturing flop of a register-to-register stage moved onto its
-       launching flop's leaf (44 or 108 flops)
-     - 1,409 and 1,572
-   * - Macro tree aimed at 70 ps of advance
-     - 1,165 (the tree is already fed from the port)
-   * - Delay cells HB2 to HB4 only
-     - 977, kept
-
-Both aims stay open as rows of ``signoff/pending``.
-
-The derivative has its own spares: 1,100 cells, 4.96% of the instances,
-every logic cell within 13.69 um of a cluster, and its 180 spare
-flip-flops on the chains.
+The derivative has its own spares, 1,100 cells on A0's grid of clusters,
+with its spare flip-flops on the chains.
 
 Timing
 ~~~~~~
@@ -1181,5 +1181,5 @@ Timing
 No new path class appears. Level 6's read, from a macro's clock-to-output
 through the forwarding multiplexer into level 5's compare and on to the
 address of the level-7 macros, is the path that level 7 had into level 6.
-Setup is +198.5 ps at SS (``u_split.write_charge`` into state bank 3's
-write data) and +358.3 ps at FF, against the aim of at least +50 ps.
+The aim is setup slack of at least +50 ps at SS; the integration notes give
+the slack of the layout handed over.
