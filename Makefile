@@ -52,7 +52,7 @@ a0-signoff: gds a0-eco-gds feed-built a0-sources a0-synth
 	$(MAKE) own-checks OWN_STAGE=eco_a0
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 # Feed points for IR drop: bumps on a 50 um checkerboard of both nets, VSS
 # at the die's origin, each joined to the M9 straps under its pad. The
@@ -283,7 +283,7 @@ b0-signoff: eco-gds feed-built $(B0_RTL_STAMP) $(B0_TB_STAMP) b0-synth
 	$(MAKE) b0-checks
 
 b0-signoff-run:
-	signoff run signoff/dba_sched_b0.toml --out build/signoff/dba_sched-b0
+	signoff run signoff/dba_sched_b0.toml $(SIGNOFF_FLAGS) --out build/signoff/dba_sched-b0
 
 # Layer XOR of A0 and B0: no layer below M1 may differ
 XOR_A ?= $(RESULTS_DIR)/route/$(TOP).gds
@@ -533,7 +533,7 @@ c0-signoff: c0-eco-gds feed-built $(C0_RTL_STAMP) $(C0_TB_STAMP) c0-synth
 	$(MAKE) c0-checks
 
 c0-signoff-run:
-	signoff run signoff/dba_sched_c0.toml --out build/signoff/dba_sched-c0
+	signoff run signoff/dba_sched_c0.toml $(SIGNOFF_FLAGS) --out build/signoff/dba_sched-c0
 
 # C0's directed checks must fail on faulty copies of the C0 RTL: the splitter
 # reading the register bit instead of its copy, the copy loaded one edge
@@ -662,7 +662,7 @@ g1000-signoff: pin-list-built grade-sdc-built
 	$(MAKE) g1000-own-checks
 
 g1000-signoff-run:
-	signoff run signoff/dba_sched_g1000.toml --out build/signoff/dba_sched-g1000
+	signoff run signoff/dba_sched_g1000.toml $(SIGNOFF_FLAGS) --out build/signoff/dba_sched-g1000
 
 g1000-own-checks:
 	$(MAKE) g1000-scan-shift SCAN_STAGE=$(G1000_STAGE)
@@ -718,11 +718,13 @@ compact-check-pins-bad:
 
 # Hold slack of a level's sign-off run against the plan's hold aims: the
 # 6 ps repair margin at SS and FF on every level and, with
-# HOLD_AIMS_ARGS=$(HOLD_AIMS_A0), A0's hold slack at both corners too
+# HOLD_AIMS_ARGS=$(HOLD_AIMS_A0), A0's hold slack at both corners too, from
+# A0's sign-off report (HOLD_AIMS_A0_REPORT, by default this build's)
 HOLD_AIM_PS := 6
 HOLD_AIMS = python3 scripts/hold_aims.py --min $(HOLD_AIM_PS)
 HOLD_AIMS_LEVEL ?= $(TOP)
-HOLD_AIMS_A0 = --at-least build/signoff/$(TOP)/report.json
+HOLD_AIMS_A0_REPORT ?= build/signoff/$(TOP)/report.json
+HOLD_AIMS_A0 = --at-least $(HOLD_AIMS_A0_REPORT)
 .PHONY: hold-aims hold-aims-bad
 hold-aims:
 	$(HOLD_AIMS) build/signoff/$(HOLD_AIMS_LEVEL)/report.json --level $(HOLD_AIMS_LEVEL) $(HOLD_AIMS_ARGS)
@@ -789,7 +791,7 @@ compact-signoff:
 	$(MAKE) compact-own-checks
 
 compact-signoff-run:
-	signoff run signoff/dba_sched_compact.toml --out build/signoff/dba_sched-compact
+	signoff run signoff/dba_sched_compact.toml $(SIGNOFF_FLAGS) --out build/signoff/dba_sched-compact
 
 compact-own-checks:
 	$(MAKE) compact-check-pins COMPACT_PINS_DEF=$(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def
@@ -969,7 +971,7 @@ f6-signoff:
 	$(MAKE) f6-own-checks
 
 f6-signoff-run:
-	signoff run signoff/dba_sched_f6.toml --out build/signoff/dba_sched-f6
+	signoff run signoff/dba_sched_f6.toml $(SIGNOFF_FLAGS) --out build/signoff/dba_sched-f6
 
 f6-own-checks:
 	$(MAKE) f6-check-pins F6_PINS_DEF=$(F6_DIR)/route/$(TOP).def
