@@ -172,10 +172,18 @@ inside the block.
 Timing margins
 --------------
 
-Setup slack at SS is +112 ps on ``clk``. Hold slack is +5.6 ps at FF and
-+22.7 ps at SS, on top of the 8 ps hold uncertainty. Hold repair aimed at
-6 ps of margin, a margin chosen for integration rather than a measured loss,
-since the block has not been timed in a chip. Inputs and outputs meet
+Setup slack at SS is +112 ps on ``clk``. Hold slack is +22.7 ps at SS and
++5.6 ps at FF (B0 and C0: +5.4 ps), on top of the 8 ps hold uncertainty.
+The project aims at 6 ps of hold slack at both corners, a margin chosen for
+integration rather than a measured loss, since the block has not been
+timed in a chip. A0, B0 and C0 miss it at FF by 0.4 and 0.6 ps, on the
+APB write data ``apb_pwdata[14]`` and ``apb_pwdata[15]`` into ``u_regs``
+(register paths keep at least 6.0 ps): they keep A0's placement, on which
+the mend and the metal changes are drawn. These are port paths timed
+against an input delay of 0 ps after the mean ``pclk`` arrival, so the
+chip's own APB register and wire add to their slack; its flat timing should
+confirm them first. The grade and both derivatives meet the aim (their
+sections). Inputs and outputs meet
 the interface's budgets: reports 470 ps and frame sync 590 ps in, the
 allocation link 530 ps out, APB 4.0 ns in and 4.5 ns out.
 
@@ -297,8 +305,9 @@ floorplan, pin plan and bump plan do not change. Inside, the macros of the
 south row stand in another order, and the clock tree, repair buffers and
 routing are its own.
 
-``make g1000-views`` writes its views into ``build/g1000/views/`` as for
-A0 (abstract, netlist, parasitics, GDS, functional constraints, and a
+``make g1000-views`` writes its views into ``build/g1000/views_eco_hold/``,
+from the stage ``eco_hold`` (the routed database with hold repaired by
+ECO), as for A0 (abstract, netlist, parasitics, GDS, functional constraints, and a
 timing model at SS and at FF, each written in a session with that corner
 alone and without the input driving cell). ``make handover`` puts them,
 with the database, the spare map and both proofs, in
@@ -307,8 +316,10 @@ with the database, the spare map and both proofs, in
 and scan ports kept at 470 ps in function.
 
 Figures of the grade are from its layout of the mended RTL (run 030,
-commit 1684059) and its sign-off in run 031, and its phase figures of IR
-drop from run 032 on that layout.
+commit 1684059) with hold repaired by ECO on the routed database and
+signed off in run 034 (commit aed596a), and its phase figures of IR drop
+from run 032 on the routed stage before the ECO, which added 197 delay
+cells and changed the workload's power by 0.3 uW.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +329,9 @@ drop from run 032 on that layout.
    * - Core clock
      - 1,000 ps; 10 ns in scan shift
    * - Setup slack at SS
-     - +83.4 ps, +213.0 ps at FF
+     - +84.9 ps, +212.9 ps at FF
    * - Hold slack at SS and FF
-     - +18.9 ps at SS, +4.1 ps at FF, beyond the 8 ps uncertainty
+     - +22.9 ps at SS, +7.8 ps at FF, beyond the 8 ps uncertainty (aim 6 ps at both)
    * - Power, workload at TT (estimate)
      - 48.8 mW (A0: 41.9 mW at 850 MHz)
    * - Static IR drop, 50 um checkerboard, VSS at the origin
@@ -330,9 +341,11 @@ drop from run 032 on that layout.
    * - Macro clock advance
      - 57.2 to 64.7 ps (plan: 60 ps, within 20 ps)
    * - SLVT share
-     - 0.8% of 28,579 standard cells
+     - 0.8% of 28,776 standard cells
    * - Spare cells
-     - 1,100, 3.85% of 28,594 instances, every logic cell within 13.15 um of a cluster; 111 spare flip-flops on ``clk`` and 9 on ``pclk``, all on chains
+     - 1,100, 3.82% of 28,791 instances, every logic cell within 13.15 um of a cluster; 111 spare flip-flops on ``clk`` and 9 on ``pclk``, all on chains
+   * - Hold cells
+     - 3,478 (A0: 4,305), 2,995 of them on shift paths
    * - Scan
      - 8 chains, shifted through every chain; chain 7 on ``pclk`` holds 98 flip-flops
 
@@ -387,14 +400,17 @@ views.
 The keep-out for the process monitor is the die's north-east 20 x 20 um,
 from (156.904, 92.32) um, with the same rules as A0's. The supply pins are
 the M9 straps, as in A0. ``make compact-views`` writes the views into
-``build/compact/views/`` as for A0, and ``make handover`` gathers them with
+``build/compact/views_eco_hold/``, from the stage ``eco_hold`` (the routed
+database with hold repaired by ECO), as for A0, and ``make handover`` gathers them with
 the database, the spare map, both proofs and the pin list in
 ``build/handover/compact/``. The derivative uses A0's constraints, so its
 SDC, clocks and port budgets are A0's.
 
 Figures of the derivative are from its layout of the mended RTL (run 030,
-commit 1684059) and its sign-off in run 031, and its phase figures of IR
-drop from run 032 on that layout.
+commit 1684059) with hold repaired by ECO on the routed database and
+signed off in run 034 (commit aed596a), and its phase figures of IR drop
+from run 032 on the routed stage before the ECO, which added one delay
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -402,11 +418,11 @@ drop from run 032 on that layout.
    * - Figure
      - Compact derivative
    * - Core and utilization
-     - 172.584 x 108.0 um (height over width 0.626); 70.0% at the floorplan, 73.2% routed
+     - 172.584 x 108.0 um (height over width 0.626); 70.0% at the floorplan, 73.1% routed
    * - Setup slack at SS
      - +116.7 ps, +325.0 ps at FF
    * - Hold slack at SS and FF
-     - +18.2 ps at SS, +7.4 ps at FF, beyond the 8 ps uncertainty
+     - +27.2 ps at SS, +7.4 ps at FF, beyond the 8 ps uncertainty (aims: 6 ps and A0's +22.7 and +5.6 ps)
    * - Power, workload at TT (estimate)
      - 41.9 mW
    * - Static IR drop, 50 um checkerboard, VSS at the origin
@@ -414,11 +430,11 @@ drop from run 032 on that layout.
    * - ``clk`` skew, SS
      - 15.3 ps over 8,268 registers; macros 57.2 to 64.9 ps ahead
    * - SLVT share
-     - 0.8% of 26,208 standard cells
+     - 0.8% of 26,209 standard cells
    * - Spare cells
-     - 1,100, 4.19% of 26,223 instances, every logic cell within 13.26 um of a cluster; 144 spare flip-flops on ``clk`` and 9 on ``pclk``, all on chains
+     - 1,100, 4.19% of 26,224 instances, every logic cell within 13.26 um of a cluster; 144 spare flip-flops on ``clk`` and 9 on ``pclk``, all on chains
    * - Hold cells
-     - 1,089 (A0: 4,305), 324 of them on shift paths
+     - 1,090 (A0: 4,305; aim at most 2,152), 325 of them on shift paths
    * - Scan
      - 8 chains: chains 0 to 6 on ``clk`` with 1,180 or 1,181 flip-flops each, chain 7 on ``pclk`` with 98
 

@@ -291,6 +291,15 @@ commit it ran on.
      - 0
      - 0
      - as recorded
+   * - `034 <034-hold-eco.rst>`_
+     - Hold ECO on the routed grade and compact derivative, sign-off with
+       ``--record``; hold aims judged on all six levels
+     - +84.9, +116.7 (grade, compact)
+     - 0
+     - +7.8, +7.4 (FF); +22.9, +27.2 at SS
+     - 0
+     - 0 (grade: 408 M8 markers of the router, as on its routed stage)
+     - 5,079.1, 4,930.0
 
 Releases
 --------

@@ -42,7 +42,7 @@ dba_sched-c0,synth_cells,21756
 dba_sched-c0,timed_endpoints,35544
 dba_sched-c0,wire_length_um,220962
 dba_sched-compact,bench_map_cycles,533
-dba_sched-compact,cell_area_um2,4929.91
+dba_sched-compact,cell_area_um2,4929.96
 dba_sched-compact,core_area_um2,18639.1
 dba_sched-compact,die_area_um2,19869.9
 dba_sched-compact,excepted_endpoints,372
@@ -70,16 +70,16 @@ dba_sched-f6,synth_cells,18435
 dba_sched-f6,timed_endpoints,26722
 dba_sched-f6,wire_length_um,210728
 dba_sched-g1000,bench_map_cycles,531
-dba_sched-g1000,cell_area_um2,5067.67
+dba_sched-g1000,cell_area_um2,5079.1
 dba_sched-g1000,core_area_um2,24153.9
 dba_sched-g1000,die_area_um2,25552
 dba_sched-g1000,excepted_endpoints,372
 dba_sched-g1000,exceptions,12
-dba_sched-g1000,hold_slack_ns,0.004055
+dba_sched-g1000,hold_slack_ns,0.007769
 dba_sched-g1000,max_delays_ns,11
 dba_sched-g1000,period_ns,1
-dba_sched-g1000,power_mw,48.8469
-dba_sched-g1000,setup_slack_ns,0.083375
+dba_sched-g1000,power_mw,48.8472
+dba_sched-g1000,setup_slack_ns,0.084884
 dba_sched-g1000,synth_cells,22164
 dba_sched-g1000,timed_endpoints,35514
-dba_sched-g1000,wire_length_um,220399
+dba_sched-g1000,wire_length_um,220480

@@ -1,6 +1,6 @@
 # dba_sched: DBA grant scheduler for one 50G-PON OLT port
 
-`dba_sched` is the upstream bandwidth scheduler of one 50G-PON OLT port. It takes DBRu reports for 1,024 T-CONTs, orders them by deadline in a pipelined 1,023-entry heap, and streams a map of up to 256 allocations to the framer each frame. It is one flat ASAP7 block with 15 SRAM macros, used eight times on the chip. Revision A0 runs at 850 MHz. Its frozen RTL builds the routed A0 database, and A0's mend corrects two RTL faults there in metal, on 13 spare cells (no insert while `CTRL.ENABLE` is clear, and a status allocation at zero credit). Revision B0 changes the mended A0 in metal only on A0's spare cells, and revision C0 changes B0 the same way: `CTRL` bit 2 (`MIN_GRANT_OFF`) switches B0's minimum grant off. The 1.0 GHz grade `dba_sched-g1000` is B0's function laid out afresh in A0's outline and pins. The compact derivative `dba_sched-compact` is B0's function at 850 MHz in a die 22% smaller. The six-level derivative `dba_sched-f6` is B0's function with `FLOP_LEVELS` 6, which puts heap level 6 in two `fakeram_32x46` macros (17 macros), in a die of 18,622 um2 (limit 19,000). The grade and both derivatives are laid out from the mended RTL.
+`dba_sched` is the upstream bandwidth scheduler of one 50G-PON OLT port. It takes DBRu reports for 1,024 T-CONTs, orders them by deadline in a pipelined 1,023-entry heap, and streams a map of up to 256 allocations to the framer each frame. It is one flat ASAP7 block with 15 SRAM macros, used eight times on the chip. Revision A0 runs at 850 MHz. Its frozen RTL builds the routed A0 database, and A0's mend corrects two RTL faults there in metal, on 13 spare cells (no insert while `CTRL.ENABLE` is clear, and a status allocation at zero credit). Revision B0 changes the mended A0 in metal only on A0's spare cells, and revision C0 changes B0 the same way: `CTRL` bit 2 (`MIN_GRANT_OFF`) switches B0's minimum grant off. The 1.0 GHz grade `dba_sched-g1000` is B0's function laid out afresh in A0's outline and pins. The compact derivative `dba_sched-compact` is B0's function at 850 MHz in a die 22% smaller. The six-level derivative `dba_sched-f6` is B0's function with `FLOP_LEVELS` 6, which puts heap level 6 in two `fakeram_32x46` macros (17 macros), in a die of 18,622 um2 (limit 19,000). The grade and both derivatives are laid out from the mended RTL; the grade and the compact derivative repair hold once more by ECO on their routed databases.
 
 ![Routed layout of A0](doc/layout.png)
 
@@ -8,20 +8,20 @@
 
 ## Targets and results
 
-A figure comes from its column's run unless its cell names another. Run 030 laid out the grade and both derivatives again and made A0's mend, and run 031 signed them off on the sources of commit 1684059. Release 1.5 (run 033) rebuilt all six levels from an empty build on commit `0202eba`, byte-identical to runs 030 and 031, and passed each with `--release`. "A0's" marks a figure that a metal-only level shares with A0. A dash marks a figure not given for that level.
+A figure comes from its column's run unless its cell names another. Run 030 laid out the grade and both derivatives again and made A0's mend, and run 031 signed them off on the sources of commit 1684059. Release 1.5 (run 033) rebuilt all six levels from an empty build on commit `0202eba`, byte-identical to runs 030 and 031, and passed each with `--release`. Run 034 (commit `aed596a`) repaired the grade's and the compact derivative's hold by ECO on their routed databases and signed both off again; their figures come from it. "A0's" marks a figure that a metal-only level shares with A0. A dash marks a figure not given for that level.
 
 | Target | A0 | B0 | C0 | Grade | Compact | Six-level |
 |---|---|---|---|---|---|---|
-| Layout, commit, run | frozen RTL, mend `1684059`, 030 | on A0's, `1684059`, 030 | on B0's, `1684059`, 030 | `1684059`, 030 | `1684059`, 030 | `1684059`, 030 |
-| Sign-off, run | `SIGNOFF PASS`, 31 passed with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 30 with `--release` (033) | `SIGNOFF PASS`, 30 with `--release` (033) | `SIGNOFF PASS`, 30 with `--release` (033); not signed off, hold-cell aim missed |
+| Layout, commit, run | frozen RTL, mend `1684059`, 030 | on A0's, `1684059`, 030 | on B0's, `1684059`, 030 | `1684059`, 030; hold ECO `aed596a`, 034 | `1684059`, 030; hold ECO `aed596a`, 034 | `1684059`, 030 |
+| Sign-off, run | `SIGNOFF PASS`, 31 passed with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 29 (034, writing the record) | `SIGNOFF PASS`, 29 (034, writing the record) | `SIGNOFF PASS`, 30 with `--release` (033); not signed off, hold-cell aim missed |
 | Releases | 1.5 (`0202eba`, 033); before the mend 1.0 to 1.4 (`7a1325d`, 028) | 1.5; 1.0 to 1.4 | 1.5; 1.4 | 1.5; 1.1 to 1.4 | 1.5; 1.2 to 1.4 | 1.5; 1.3, 1.4 |
 | Core clock at SS, 0.63 V, 100 C | 1,176 ps | 1,176 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps |
-| Setup slack SS / FF, >= 0 (35 ps, 5% OCV) | +112.3 / +334.2 ps | +111.8 / +335.0 ps | +111.9 / +334.4 ps | +83.4 / +213.0 ps | +116.7 / +325.0 ps | +182.4 / +358.9 ps |
-| Hold slack SS / FF, >= 0 (8 ps, 6 ps margin) | +22.7 / +5.6 ps | +22.7 / +5.4 ps | +22.7 / +5.4 ps | +18.9 / +4.1 ps | +18.2 / +7.4 ps | +23.7 / +8.0 ps |
+| Setup slack SS / FF, >= 0 (35 ps, 5% OCV) | +112.3 / +334.2 ps | +111.8 / +335.0 ps | +111.9 / +334.4 ps | +84.9 / +212.9 ps | +116.7 / +325.0 ps | +182.4 / +358.9 ps |
+| Hold slack SS / FF, >= 0 (8 ps); aims 6 ps at both, derivatives A0's too | +22.7 / +5.6 ps, FF aim missed | +22.7 / +5.4 ps, FF aim missed | +22.7 / +5.4 ps, FF aim missed | +22.9 / +7.8 ps | +27.2 / +7.4 ps | +23.7 / +8.0 ps |
 | Die, <= 25,552 um2 (compact 20,000) | 200.502 x 127.44 um, 25,552 um2 | A0's | A0's | A0's | 176.904 x 112.32 um, 19,870 um2 | 172.422 x 108.0 um, 18,622 um2 (limit 19,000) |
-| Core, utilization (54%, compact 70%) | 196.182 x 123.12 um, 54.0%, routed 57.2% | A0's | A0's | A0's core, routed 57.1% | 172.584 x 108.0 um, 70.0%, routed 73.2% | 168.102 x 103.68 um, 70.0%, routed 73.1% |
-| Instances, about 47,000 | 29,070, 21,745 from synthesis | A0's, 21,778 from synthesis | A0's, 21,767 from synthesis | 28,594 | 26,223 | 22,258 |
-| Hold cells (compact <= 2,152) | 4,305, 3,410 on shift (017) | A0's | A0's | 3,281 | 1,089 | 1,104, 206 on shift (aim 891, missed) |
+| Core, utilization (54%, compact 70%) | 196.182 x 123.12 um, 54.0%, routed 57.2% | A0's | A0's | A0's core, routed 57.1% | 172.584 x 108.0 um, 70.0%, routed 73.1% | 168.102 x 103.68 um, 70.0%, routed 73.1% |
+| Instances, about 47,000 | 29,070, 21,745 from synthesis | A0's, 21,778 from synthesis | A0's, 21,767 from synthesis | 28,791 | 26,224 | 22,258 |
+| Hold cells (compact <= 2,152) | 4,305, 3,410 on shift (017) | A0's | A0's | 3,478 | 1,090 | 1,104, 206 on shift (aim 891, missed) |
 | Pins | 232 | A0's | A0's | A0's | A0's edges and order | A0's edges and order |
 | Scan, shift 100 MHz | 8 chains, 8,343 flops, longest 1,179 (012) | shifted | shifted | shifted | shifted | shifted |
 | Map cycles, <= 600 | 533 | 533 | 533 | 531 | 533 | 533 |
@@ -29,7 +29,7 @@ A figure comes from its column's run unless its cell names another. Run 030 laid
 | IR VDD / VSS, signed-off phase, <= 3% | 1.55 / 2.66% | 1.55 / 2.66% | 1.55 / 2.66% | 1.78 / 1.88% | 1.49 / 1.79% | 1.70 / 2.38% |
 | IR at other phases | <= 3.17 / 3.35% (018) | A0's | A0's | <= 3.20 / 3.26% (032) | <= 3.11 / 3.13% (032) | <= 3.34 / 3.66% (032) |
 | SLVT, <= 32% | 0.8% | 0.8% | 0.8% | 0.8% | 0.8% | 1.1% |
-| Spares, >= 2%, reach <= 15 um | 1,087 left (13 used by the mend), 3.74%, 13.24 um | — | 1,051 left, 3.62%, 13.24 um | 3.85%, 13.15 um | 4.19%, 13.26 um | 4.94%, 12.59 um |
+| Spares, >= 2%, reach <= 15 um | 1,087 left (13 used by the mend), 3.74%, 13.24 um | — | 1,051 left, 3.62%, 13.24 um | 3.82%, 13.15 um | 4.19%, 13.26 um | 4.94%, 12.59 um |
 | Spare flip-flops clk / pclk, >= 8 each | 132 / 2, missed | A0's, missed | 129 / 2 unused, missed | 111 / 9 | 144 / 9 | 169 / 11 |
 | Skew, <= 30 ps | 23.4 ps | A0's | A0's | 15.4 ps | 15.3 ps | 29.5 ps |
 | Macro advance, 60 +/- 20 ps | 53.3 to 57.0 ps | A0's | A0's | 57.2 to 64.7 ps | 57.2 to 64.9 ps | 45.2 to 51.3 ps |
@@ -49,12 +49,14 @@ Closed:
 - The grade and both derivatives place at least 8 spare flip-flops on each of `clk` and `pclk` (run 030), and the spare map fails a level with fewer.
 - Release 1.5 (commit `0202eba`, run 033) holds the mended levels: `make signoff SIGNOFF_FLAGS=--release` from an empty build gave `SIGNOFF PASS` on all six and own checks 64 passed, 0 failed, 3 pending (listed below), and `make handover` wrote every level's views and proofs (all 12 EQUIVALENT). Releases 1.0 to 1.4, listed in the runs record (section "Releases"), hold the databases from before the mend.
 - IR drop at other bump phases on the new layouts (run 032): within 0.02% of the earlier layouts' figures.
+- Hold aims (run 034): every level's sign-off report is held to the plan's 6 ps of hold slack at SS and FF, and the derivatives' to A0's hold slack too (`make hold-aims`). The grade (+4.1 ps at FF before) and the compact derivative (+18.2 ps at SS against A0's +22.7 ps before) repair hold by ECO on their routed databases (stage `eco_hold`) and meet both aims, with 197 and 1 delay cells added.
 - The specification, design review table, RTL, bench, constraints, layout flow to GDS, hand-off views and own checks.
 - The RTL of commit a031b57 is frozen. A change needs a reason from a report, a review or a failing test, and is a patch: A0's mend in `eco/a0/`, B0's changes in `eco/b0/`, C0's in `eco/c0/`.
 
 Open:
 
 - A0, B0 and C0 keep A0's placement, with 2 spare flip-flops on `pclk` against the aim of 8 (132 on `clk`), because A0's mend and B0's and C0's metal changes are drawn on it. Their spare maps fail on that rule alone, listed in `signoff/pending`.
+- A0, B0 and C0 miss the aim of 6 ps of hold slack at FF, with +5.6, +5.4 and +5.4 ps, on the APB write data inputs `apb_pwdata[14]` and `[15]`; they keep A0's placement, on which the mend and the metal changes are drawn, and a repair in metal on spare cells was not tried. The rows stand in `signoff/pending`.
 - The six-level derivative misses its own aim of 891 hold cells with 1,104 (run 030), so it is not signed off. The row stands in `signoff/pending`. Its hold slack at SS, +23.7 ps (run 031), now meets A0's +22.7 ps. Its `clk` skew is 29.5 ps against the 30 ps limit.
 - IR drop at other bump phases: every level holds 3% when the bump rows lie on the die's south edge (dy = 0 or 50 um), and exceeds it on one rail or both at every phase with dy = 25 or 75 um: A0 by up to 0.35% (run 018), the grade by 0.26%, the compact derivative by 0.13%, which misses its aim of 3% at every phase, and the six-level derivative by 0.66% (run 032, on the layouts of run 030). The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
 - The kit's technology LEF has no OVERLAP layer, so the abstract's outline stays a rectangle. The chip places the process monitor in the corner as fixed cells, where the block obstructs M6 and above only.
@@ -85,6 +87,8 @@ The machine's `signoff` command is the project's sign-off and a tool the project
 | `make f6-bench` | Sign-off's lock, design and bench checks on it |
 | `make g1000-TARGET`, `compact-TARGET`, `f6-TARGET` | A stage or check in `build/g1000/`, `build/compact/` or `build/f6/` |
 | `make hold-cells`, `scan-links` | Hold cells by path, scan links by clock leaf |
+| `make hold-aims HOLD_AIMS_LEVEL=NAME` | A level's sign-off hold slack against the plan's hold aims |
+| `make g1000-hold-eco`, `compact-hold-eco` | Hold repair by ECO on the routed database (stage `eco_hold`) |
 | `make ir-phases`, `g1000-ir-phases`, `compact-ir-phases`, `f6-ir-phases` | IR drop at each 25 um phase (16 minutes a run) |
 | `make pin-list`, `grade-sdc` | The grade's pins and constraints from A0's |
 | `make feed-points` | IR feed points from the M9 straps and bumps |
