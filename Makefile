@@ -784,9 +784,10 @@ compact-check-floorplan-bad: $(RESULTS_DIR)/place/$(TOP).def
 	echo "compact-check-floorplan-bad: A0's placed layout failed the derivative's utilization as expected"
 
 # Whole sign-off of the derivative alone: its stages to GDS, the sign-off
-# command, then own checks
+# command, then own checks. Its configuration shares the 850 MHz settings,
+# which compare A0's committed feed points too, so A0's are built as well.
 compact-signoff:
-	$(MAKE) compact-hold-eco-gds compact-feed-built
+	$(MAKE) compact-hold-eco-gds compact-feed-built feed-built
 	$(MAKE) compact-signoff-run
 	$(MAKE) compact-own-checks
 
@@ -966,7 +967,7 @@ f6-check-floorplan-bad: $(RESULTS_DIR)/place/$(TOP).def
 # command, then own checks
 .PHONY: f6-signoff f6-signoff-run f6-own-checks f6-ir-phases
 f6-signoff:
-	$(MAKE) f6-gds f6-feed-built
+	$(MAKE) f6-gds f6-feed-built feed-built
 	$(MAKE) f6-signoff-run
 	$(MAKE) f6-own-checks
 
