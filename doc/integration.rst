@@ -319,7 +319,9 @@ Figures of the grade are from its layout of the mended RTL (run 030,
 commit 1684059) with hold repaired by ECO on the routed database and
 signed off in run 034 (commit aed596a), and its phase figures of IR drop
 from run 032 on the routed stage before the ECO, which added 197 delay
-cells and changed the workload's power by 0.3 uW.
+cells and changed the workload's power by 0.3 uW. Release 1.6 (run 035,
+commit 669fc7a) built it again from an empty build, byte-identical, and
+signed it off with the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +412,8 @@ Figures of the derivative are from its layout of the mended RTL (run 030,
 commit 1684059) with hold repaired by ECO on the routed database and
 signed off in run 034 (commit aed596a), and its phase figures of IR drop
 from run 032 on the routed stage before the ECO, which added one delay
-cell.
+cell. Release 1.6 (run 035, commit 669fc7a) built it again from an empty
+build, byte-identical, and signed it off with the release bars.
 
 .. list-table::
    :header-rows: 1

@@ -300,13 +300,24 @@ commit it ran on.
      - 0
      - 0 (grade: 408 M8 markers of the router, as on its routed stage)
      - 5,079.1, 4,930.0
+   * - `035 <035-release-1.6.rst>`_
+     - Release 1.6, the grade and the compact derivative after the hold
+       ECO with ``--release`` from an empty build
+     - +84.9, +116.7 (grade, compact)
+     - 0
+     - +7.8, +7.4 (FF)
+     - 0
+     - 0 (grade: 408 M8 markers of the router)
+     - as recorded
 
 Releases
 --------
 
 Each release was taken from a clean checkout of its source commit through
 the whole sign-off from an empty build, with ``--release``, and handed
-over. The date is that of the commit that added the release's record.
+over; release 1.6 took only the two levels that changed, each through its
+own whole sign-off and own checks, and the other four stay in release 1.5.
+The date is that of the commit that added the release's record.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +364,9 @@ over. The date is that of the commit that added the release's record.
      - `033 <033-release-1.5.rst>`_
      - A0 with its mend, B0, C0, 1.0 GHz grade, compact and six-level derivatives
      - ``SIGNOFF PASS`` on A0 (31 passed), B0 (31), C0 (31), the grade (30), the compact derivative (30) and the six-level derivative (30), own checks 64 passed, 0 failed, 3 pending (A0's and C0's spare flip-flops on ``pclk``, 2 against 8; the six-level derivative's hold cells, so that level is not signed off)
+   * - 1.6
+     - 2026-12-25
+     - 669fc7a
+     - `035 <035-release-1.6.rst>`_
+     - 1.0 GHz grade and compact derivative, with hold repaired by ECO
+     - ``SIGNOFF PASS`` on the grade (30 passed) and the compact derivative (30), own checks 25 passed, 0 failed
