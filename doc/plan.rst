@@ -1127,7 +1127,7 @@ past the strap's end, which left 170 M8 minimum-step markers after
 detailed routing. Those straps are extended over the pad
 (``PDN_M8_STRAP_ENDS``), which ends 186 straps and leaves no marker.
 
-The workload's power is 46.4 mW, 41.2 mW of it in the macros (run 021),
+The workload's power is 46.4 mW, 41.2 mW of it in the macros (run 033),
 against the compact derivative's 41.9 mW (36.3 mW). The fakeram Liberty
 charges every macro the same energy per clock, about 2.4 mW whatever its
 size, so the two 32x46 macros add 4.8 mW, while 2,237 fewer flip-flops and
