@@ -318,8 +318,8 @@ and scan ports kept at 470 ps in function.
 Figures of the grade are from its layout of the mended RTL (run 030,
 commit 1684059) with hold repaired by ECO on the routed database and
 signed off in run 034 (commit aed596a), and its phase figures of IR drop
-from run 032 on the routed stage before the ECO, which added 197 delay
-cells and changed the workload's power by 0.3 uW. Release 1.6 (run 035,
+from run 036 on that layout (equal to run 032's on the routed stage before
+the ECO, which added 197 delay cells). Release 1.6 (run 035,
 commit 669fc7a) built it again from an empty build, byte-identical, and
 signed it off with the release bars.
 
@@ -356,7 +356,7 @@ clock pins. The level-7 heap macros, which drop most, stand on top of heap
 level 8 under the bump column at x = 150 um, between a VDD bump at (150, 0)
 and a VSS bump at (150, 50): the grade's drop depends on those two bumps
 more than A0's does, so the chip's bump plan must keep them. At other bump
-phases (run 032) the grade holds 3% on both rails wherever the bump rows
+phases (run 036) the grade holds 3% on both rails wherever the bump rows
 lie on the die's south edge (dy = 0 or 50 um, any dx), and reaches 3.03 to
 3.26% on one rail at every phase with dy = 25 or 75 um. The placement rule
 is A0's: each copy's south edge on a row of bumps. The macros are
@@ -411,8 +411,8 @@ SDC, clocks and port budgets are A0's.
 Figures of the derivative are from its layout of the mended RTL (run 030,
 commit 1684059) with hold repaired by ECO on the routed database and
 signed off in run 034 (commit aed596a), and its phase figures of IR drop
-from run 032 on the routed stage before the ECO, which added one delay
-cell. Release 1.6 (run 035, commit 669fc7a) built it again from an empty
+from run 036 on that layout (equal to run 032's on the routed stage before
+the ECO, which added one delay cell). Release 1.6 (run 035, commit 669fc7a) built it again from an empty
 build, byte-identical, and signed it off with the release bars.
 
 .. list-table::
@@ -443,7 +443,7 @@ build, byte-identical, and signed it off with the release bars.
 
 The chains are ordered after the clock tree, so the order of the flip-flops
 along a chain differs from A0's; the chain lengths give the inversion as in
-A0. At other bump phases (run 032) the derivative holds 3% on both rails
+A0. At other bump phases (run 036) the derivative holds 3% on both rails
 wherever the bump rows lie on the die's south edge (dy = 0 or 50 um, any
 dx), and reaches 3.02 to 3.13% on one rail at every phase with dy = 25 or
 75 um, at the level-7 heap macros on top of heap level 8. It therefore

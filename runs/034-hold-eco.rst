@@ -114,5 +114,5 @@ are listed in ``signoff/pending``; a repair in metal on spare cells was not
 tried. ``make hold-aims-bad`` fails the check on five bad reports
 (tests/cases).
 
-Not run here: the IR phase study on the ECO layouts (run 032 judged the
-routed stages); a release with ``--release`` (run 035).
+Not run here: the IR phase study on the ECO layouts (run 036); a release
+with ``--release`` (run 035).

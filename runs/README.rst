@@ -309,6 +309,16 @@ commit it ran on.
      - 0
      - 0 (grade: 408 M8 markers of the router)
      - as recorded
+   * - `036 <036-ir-phases-hold-eco.rst>`_
+     - IR phase study on the grade's and the compact derivative's layouts
+       after the hold ECO: equal to run 032's, exceeded by up to 0.26 and
+       0.13% at dy = 25 or 75 um
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
 
 Releases
 --------

@@ -27,7 +27,7 @@ A figure comes from its column's run unless its cell names another. Run 030 laid
 | Map cycles, <= 600 | 533 | 533 | 533 | 531 | 533 | 533 |
 | Power at TT, estimate | 41.9 mW | 41.9 mW | 41.9 mW | 48.8 mW | 41.9 mW | 46.4 mW |
 | IR VDD / VSS, signed-off phase, <= 3% | 1.55 / 2.66% | 1.55 / 2.66% | 1.55 / 2.66% | 1.78 / 1.88% | 1.49 / 1.79% | 1.70 / 2.38% |
-| IR at other phases | <= 3.17 / 3.35% (018) | A0's | A0's | <= 3.20 / 3.26% (032) | <= 3.11 / 3.13% (032) | <= 3.34 / 3.66% (032) |
+| IR at other phases | <= 3.17 / 3.35% (018) | A0's | A0's | <= 3.20 / 3.26% (036) | <= 3.11 / 3.13% (036) | <= 3.34 / 3.66% (032) |
 | SLVT, <= 32% | 0.8% | 0.8% | 0.8% | 0.8% | 0.8% | 1.1% |
 | Spares, >= 2%, reach <= 15 um | 1,087 left (13 used by the mend), 3.74%, 13.24 um | — | 1,051 left, 3.62%, 13.24 um | 3.82%, 13.15 um | 4.19%, 13.26 um | 4.94%, 12.59 um |
 | Spare flip-flops clk / pclk, >= 8 each | 132 / 2, missed | A0's, missed | 129 / 2 unused, missed | 111 / 9 | 144 / 9 | 169 / 11 |
@@ -48,7 +48,7 @@ Closed:
 - The abstract of every level leaves the keep-out open on every layer up to M5 (`make check-lef`), and every level has shift-mode SDC and timing models at SS and FF beside the functional ones.
 - The grade and both derivatives place at least 8 spare flip-flops on each of `clk` and `pclk` (run 030), and the spare map fails a level with fewer.
 - Release 1.5 (commit `0202eba`, run 033) holds the mended levels: `make signoff SIGNOFF_FLAGS=--release` from an empty build gave `SIGNOFF PASS` on all six and own checks 64 passed, 0 failed, 3 pending (listed below), and `make handover` wrote every level's views and proofs (all 12 EQUIVALENT). Releases 1.0 to 1.4, listed in the runs record (section "Releases"), hold the databases from before the mend.
-- IR drop at other bump phases on the new layouts (run 032): within 0.02% of the earlier layouts' figures.
+- IR drop at other bump phases on the new layouts (run 032): within 0.02% of the earlier layouts' figures; on the grade's and the compact derivative's layouts after the hold ECO (run 036) equal to run 032's.
 - Release 1.6 (commit `669fc7a`, run 035) holds the grade and the compact derivative with hold repaired by ECO: `SIGNOFF PASS` with `--release` on both from an empty build, own checks 25 passed, 0 failed. A0, B0, C0 and the six-level derivative stay in release 1.5.
 - Hold aims (run 034): every level's sign-off report is held to the plan's 6 ps of hold slack at SS and FF, and the derivatives' to A0's hold slack too (`make hold-aims`). The grade (+4.1 ps at FF before) and the compact derivative (+18.2 ps at SS against A0's +22.7 ps before) repair hold by ECO on their routed databases (stage `eco_hold`) and meet both aims, with 197 and 1 delay cells added.
 - The specification, design review table, RTL, bench, constraints, layout flow to GDS, hand-off views and own checks.
@@ -59,7 +59,7 @@ Open:
 - A0, B0 and C0 keep A0's placement, with 2 spare flip-flops on `pclk` against the aim of 8 (132 on `clk`), because A0's mend and B0's and C0's metal changes are drawn on it. Their spare maps fail on that rule alone, listed in `signoff/pending`.
 - A0, B0 and C0 miss the aim of 6 ps of hold slack at FF, with +5.6, +5.4 and +5.4 ps, on the APB write data inputs `apb_pwdata[14]` and `[15]`; they keep A0's placement, on which the mend and the metal changes are drawn, and a repair in metal on spare cells was not tried. The rows stand in `signoff/pending`.
 - The six-level derivative misses its own aim of 891 hold cells with 1,104 (run 030), so it is not signed off. The row stands in `signoff/pending`. Its hold slack at SS, +23.7 ps (run 031), now meets A0's +22.7 ps. Its `clk` skew is 29.5 ps against the 30 ps limit.
-- IR drop at other bump phases: every level holds 3% when the bump rows lie on the die's south edge (dy = 0 or 50 um), and exceeds it on one rail or both at every phase with dy = 25 or 75 um: A0 by up to 0.35% (run 018), the grade by 0.26%, the compact derivative by 0.13%, which misses its aim of 3% at every phase, and the six-level derivative by 0.66% (run 032, on the layouts of run 030). The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
+- IR drop at other bump phases: every level holds 3% when the bump rows lie on the die's south edge (dy = 0 or 50 um), and exceeds it on one rail or both at every phase with dy = 25 or 75 um: A0 by up to 0.35% (run 018), the grade by 0.26%, the compact derivative by 0.13%, which misses its aim of 3% at every phase (run 036, on their layouts after the hold ECO), and the six-level derivative by 0.66% (run 032, on its layout of run 030). The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
 - The kit's technology LEF has no OVERLAP layer, so the abstract's outline stays a rectangle. The chip places the process monitor in the corner as fixed cells, where the block obstructs M6 and above only.
 - The written SDC gives each `clk` budget a spare flip-flop's clock pin as reference pin on A0, B0, C0 and both derivatives (integration notes, section "Clocks"), so the chip must keep the spare cells in the netlist it times.
 - The grade's router report lists 408 violations on M8 around VSS vias (run 030), which sign-off's routing and drc checks pass.
