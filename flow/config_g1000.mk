@@ -23,6 +23,16 @@ export IO_CONSTRAINTS = flow/dba_sched_pins.tcl
 # and 014); here it drops 1.9%.
 export MACRO_SOUTH_ROW = state0:MY | state1:R0 state2:MY | state3:R0 level9:MY | map0:R0 | level8+stack:R0 | | map1:R0
 
+# M8 straps extended over the via pads that pdngen draws past their ends,
+# where an M9 strap straddles the end (x = 71.936 um, west of state bank
+# 3's halo, and x = 159.702 um, east of the heap's level-8 column), and
+# macro M8 straps that cover the stacks' M8 pads at the macro edges (at the
+# west edge of heap level 8, whose stacks stand 0.2 um inside it). Without
+# them the pads leave 32 and 7 nm steps at the strap ends and 8 nm gaps to
+# the macro straps, against the kit's 40 nm feature length and spacing.
+export PDN_M8_STRAP_ENDS = extend
+export PDN_MACRO_STRAP_PADS = cover
+
 # Least count of spare flip-flops on each of clk and pclk. A byte-wide
 # register field on the APB side, or a small state change on the core side,
 # needs up to 8.

@@ -137,7 +137,8 @@ set macro_straps 0
 foreach net_name {VDD VSS} {
   # Find the M8 pads of the net's stacks, which a strap must cover where it
   # meets them near a macro edge, or leave a notch too small for the rules.
-  # The released levels' grids were drawn without this and are kept as drawn.
+  # Only levels that set PDN_MACRO_STRAP_PADS = cover do this. A0's grid,
+  # which B0 and C0 keep, is drawn without it and has no such notch.
   set pads {}
   set cover_pads [expr {[info exists ::env(PDN_MACRO_STRAP_PADS)] && $::env(PDN_MACRO_STRAP_PADS) eq "cover"}]
   foreach old_swire [expr {$cover_pads ? [[$block findNet $net_name] getSWires] : {}}] {
