@@ -33,7 +33,7 @@ define run_stage
 endef
 
 .PHONY: floorplan place cts route a0-eco a0-eco-gds eco eco-gds c0-eco c0-eco-gds views layout-image doc-image grid-image check-floorplan check-floorplan-bad \
-  clock-report clock-report-bad check-slvt check-slvt-bad check-keepout check-keepout-bad gds
+  clock-report clock-report-bad check-slvt check-slvt-bad check-keepout check-keepout-bad gds place-gds
 
 floorplan: $(call STAGE_DB,floorplan)
 place: $(call STAGE_DB,place)
@@ -262,7 +262,10 @@ GDS_FILE = $(RESULTS_DIR)/route/$(DESIGN_NAME).gds
 GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(GDS_FILE)
 eco-gds: $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds
-$(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/$(A0_ECO_STAGE)/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds \
+# The placed stage's GDS, for a check of the supply grid where no route is run
+place-gds: $(RESULTS_DIR)/place/$(DESIGN_NAME).gds
+$(RESULTS_DIR)/place/$(DESIGN_NAME).gds \
+  $(RESULTS_DIR)/route/$(DESIGN_NAME).gds $(RESULTS_DIR)/$(A0_ECO_STAGE)/$(DESIGN_NAME).gds $(RESULTS_DIR)/eco/$(DESIGN_NAME).gds \
   $(RESULTS_DIR)/$(C0_ECO_STAGE)/$(DESIGN_NAME).gds $(RESULTS_DIR)/$(HOLD_ECO_STAGE)/$(DESIGN_NAME).gds: \
   $(RESULTS_DIR)/%/$(DESIGN_NAME).gds: \
   $(RESULTS_DIR)/%/$(DESIGN_NAME).def scripts/def2gds.py
