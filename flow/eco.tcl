@@ -27,6 +27,16 @@ global_connect
 # Save before extraction, which drops the router's patches
 save_stage
 
+# A change that the router leaves with violations does not go on; the
+# database is saved above for a look at them
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type} [exec cat $stage_dir/drc.rpt]]]
+}
+if {$violations > 0} {
+  error "detailed route left $violations violations, listed in $stage_dir/drc.rpt"
+}
+
 # Extract, read the parasitics back at each corner and report
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN_NAME).spef

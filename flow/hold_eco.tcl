@@ -92,6 +92,12 @@ puts [exec cat $stage_dir/eco_hold.rpt]
 # Save before extraction, which drops the router's patches
 save_stage
 
+# A layout that the router leaves with violations does not go on; the
+# database is saved above for a look at them
+if {$violations > 0} {
+  error "detailed route left $violations violations, listed in $stage_dir/drc.rpt"
+}
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN_NAME).spef
 step_time extraction

@@ -83,6 +83,12 @@ close $summary
 # Save before extraction, which drops the router's patches
 save_stage
 
+# A layout that the router leaves with violations does not go on; the
+# database is saved above for a look at them
+if {$violations > 0} {
+  error "detailed route left $violations violations, listed in $stage_dir/drc.rpt"
+}
+
 # Extract and write the parasitics, which serve every corner, since the kit
 # has one set of extraction rules
 extract_parasitics -ext_model_file $::env(RCX_RULES)
