@@ -84,6 +84,7 @@ own-checks:
 	$(MAKE) check-keepout KEEPOUT_DEF=$(RESULTS_DIR)/$(OWN_STAGE)/$(TOP).def
 	$(MAKE) clock-report CLOCK_STAGE=$(OWN_STAGE)
 	$(MAKE) spare-map SPARE_STAGE=$(OWN_STAGE) $(if $(filter-out route,$(OWN_STAGE)),SPARE_IN_USE=1)
+	$(MAKE) metal-gaps GAPS_GDS=$(RESULTS_DIR)/$(OWN_STAGE)/$(TOP).gds
 
 # Revision A0 as handed over: the frozen RTL and bench with the mend of
 # eco/a0, in a copy. The frozen RTL gives the routed A0 database, on which
@@ -596,7 +597,7 @@ G1000 = FLOW_VARIANT=g1000 SYNTH_DIR=$(G1000_DIR)/synth SYNTH_SOURCES="$(addpref
   SYNTH_SDC=constraints/dba_sched_g1000.sdc CHECKS_DIR=$(G1000_DIR)/checks \
   FEED_POINTS=signoff/dba_sched_g1000.feed.toml SIGNOFF_CONFIG=signoff/dba_sched_g1000.toml \
   DOC_IMAGE=doc/layout_g1000.png VIEW_STAGE=$(G1000_STAGE) DOC_STAGE=$(G1000_STAGE)
-G1000_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
+G1000_TARGETS = synth equiv-synth floorplan place place-gds cts route gds early equiv-place check-floorplan \
   feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views check-lef \
   layout-image grid-image doc-image congestion-map hold-eco hold-eco-gds
 .PHONY: $(addprefix g1000-,$(G1000_TARGETS)) g1000-signoff g1000-signoff-run g1000-own-checks g1000-release
@@ -672,6 +673,7 @@ g1000-own-checks:
 	$(MAKE) g1000-check-keepout KEEPOUT_DEF=$(G1000_DIR)/$(G1000_STAGE)/$(TOP).def
 	$(MAKE) g1000-clock-report CLOCK_STAGE=$(G1000_STAGE)
 	$(MAKE) hold-aims HOLD_AIMS_LEVEL=dba_sched-g1000
+	$(MAKE) metal-gaps GAPS_GDS=$(G1000_DIR)/$(G1000_STAGE)/$(TOP).gds
 
 # The compact derivative: revision B0's function at 850 MHz, synthesized and
 # laid out afresh in a smaller outline (1.6:1 at 70% starting utilization).
@@ -685,7 +687,7 @@ COMPACT = FLOW_VARIANT=compact SYNTH_DIR=$(COMPACT_DIR)/synth SYNTH_SOURCES="$(a
   CHECKS_DIR=$(COMPACT_DIR)/checks FEED_POINTS=signoff/dba_sched_compact.feed.toml \
   SIGNOFF_CONFIG=signoff/dba_sched_compact.toml DOC_IMAGE=doc/layout_compact.png \
   VIEW_STAGE=$(COMPACT_STAGE) DOC_STAGE=$(COMPACT_STAGE)
-COMPACT_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
+COMPACT_TARGETS = synth equiv-synth floorplan place place-gds cts route gds early equiv-place check-floorplan \
   feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views check-lef \
   layout-image grid-image doc-image congestion-map hold-eco hold-eco-gds
 .PHONY: $(addprefix compact-,$(COMPACT_TARGETS)) compact-signoff compact-signoff-run compact-own-checks
@@ -749,6 +751,42 @@ hold-aims-bad:
 	$(call hold_aims_fails,missing,$(HOLD_AIMS_BAD_DIR)/missing.json --level dba_sched-low,cannot read)
 	echo "hold_aims failed on every bad report as expected"
 
+# M8 and M9 gaps of a level's GDS at short edges, against the kit's bars
+# by edge length (40, 43 and 46 nm), over the whole layout: the sign-off
+# deck counts only the 40 nm rule along runs of 80 nm or longer, in sampled
+# windows (scripts/metal_gaps.py)
+GAPS_GDS ?= $(RESULTS_DIR)/eco_a0/$(TOP).gds
+METAL_GAPS = python3 scripts/metal_gaps.py
+.PHONY: metal-gaps metal-gaps-bad
+metal-gaps:
+	$(METAL_GAPS) $(GAPS_GDS) --top $(TOP) --report $(basename $(GAPS_GDS))_metal_gaps.rpt
+
+# The check must fail on a via pad 8 nm from a strap's end, on long sides
+# 30 nm apart along a 50 nm run, on line ends 44 nm apart and on a layout
+# without M9, and pass gaps at the bars
+METAL_GAPS_BAD_DIR = $(CHECKS_DIR)/metal_gaps
+METAL_GAPS_WANT_pad = ^M8.S.2 gap 8 nm < 43 nm, edges 264 and 40 nm, at (0.188, 0.112)
+METAL_GAPS_WANT_run = ^M9.S.1 gap 30 nm < 40 nm, edges 200 and 200 nm, at (0.200, 0.150)
+METAL_GAPS_WANT_tips = ^M8.S.3 gap 44 nm < 46 nm, edges 40 and 40 nm, at (0.500, 0.000)
+METAL_GAPS_WANT_no_m9 = ^FAIL metal-gaps: M9 (90/0) holds no shape
+define metal_gaps_fails
+	$(METAL_GAPS) --case tests/cases/metal_gaps_$(1).txt --write $(METAL_GAPS_BAD_DIR)/$(1).gds
+	if $(METAL_GAPS) $(METAL_GAPS_BAD_DIR)/$(1).gds > $(METAL_GAPS_BAD_DIR)/$(1).log 2>&1; then \
+	  cat $(METAL_GAPS_BAD_DIR)/$(1).log; echo "metal-gaps-bad: $(1) passed"; exit 1; fi
+	cat $(METAL_GAPS_BAD_DIR)/$(1).log
+	grep -q "$(METAL_GAPS_WANT_$(1))" $(METAL_GAPS_BAD_DIR)/$(1).log \
+	  || { echo "metal-gaps-bad: $(1) failed, but not on '$(METAL_GAPS_WANT_$(1))'"; exit 1; }
+endef
+metal-gaps-bad:
+	mkdir -p $(METAL_GAPS_BAD_DIR)
+	$(call metal_gaps_fails,pad)
+	$(call metal_gaps_fails,run)
+	$(call metal_gaps_fails,tips)
+	$(call metal_gaps_fails,no_m9)
+	$(METAL_GAPS) --case tests/cases/metal_gaps_bars.txt --write $(METAL_GAPS_BAD_DIR)/bars.gds
+	$(METAL_GAPS) $(METAL_GAPS_BAD_DIR)/bars.gds
+	echo "metal-gaps-bad: every bad case failed on its gap, and the gaps at the bars passed"
+
 # Hold cells of a layout, with the shares on shift, data and macro paths.
 # The derivative aims at half of A0's 4,305 hold cells at most.
 HOLD_DEF ?= $(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).def
@@ -807,6 +845,7 @@ compact-own-checks:
 	$(MAKE) compact-clock-report CLOCK_STAGE=$(COMPACT_STAGE)
 	$(MAKE) compact-hold-cells
 	$(MAKE) hold-aims HOLD_AIMS_LEVEL=dba_sched-compact HOLD_AIMS_ARGS="$(HOLD_AIMS_A0)"
+	$(MAKE) metal-gaps GAPS_GDS=$(COMPACT_DIR)/$(COMPACT_STAGE)/$(TOP).gds
 
 # The derivative's pin positions, as place_pin commands, for the integration
 # notes and the hand-over
@@ -884,7 +923,7 @@ F6_SIM_SOURCES = $(sort $(wildcard models/*.sv)) $(addprefix $(F6_DIR)/,$(B0_RTL
 F6 = FLOW_VARIANT=f6 FLOP_LEVELS=6 SYNTH_DIR=$(F6_DIR)/synth SYNTH_SOURCES="$(addprefix $(F6_DIR)/,$(B0_RTL))" \
   CHECKS_DIR=$(F6_DIR)/checks FEED_POINTS=signoff/dba_sched_f6.feed.toml \
   SIGNOFF_CONFIG=signoff/dba_sched_f6.toml DOC_IMAGE=doc/layout_f6.png
-F6_TARGETS = synth equiv-synth floorplan place cts route gds early equiv-place check-floorplan \
+F6_TARGETS = synth equiv-synth floorplan place place-gds cts route gds early equiv-place check-floorplan \
   feed-built feed-points scan-shift xcheck spare-map check-slvt check-keepout clock-report views check-lef \
   layout-image grid-image doc-image congestion-map
 .PHONY: f6-sources f6-sim f6-bench $(addprefix f6-,$(F6_TARGETS))
@@ -987,6 +1026,7 @@ f6-own-checks:
 	$(MAKE) f6-clock-report CLOCK_STAGE=route
 	$(MAKE) f6-hold-cells
 	$(MAKE) hold-aims HOLD_AIMS_LEVEL=dba_sched-f6 HOLD_AIMS_ARGS="$(HOLD_AIMS_A0)"
+	$(MAKE) metal-gaps GAPS_GDS=$(F6_DIR)/route/$(TOP).gds
 
 # IR drop of the derivative with the bump checkerboard moved over the die
 f6-ir-phases:

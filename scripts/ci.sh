@@ -135,6 +135,7 @@ group_a0-checks() {
   step slvt-check-fails make check-slvt-bad
   step clock-check-fails make clock-report-bad
   step hold-aims-check-fails make hold-aims-bad
+  step metal-gaps-check-fails make metal-gaps-bad
   step reset-xcheck make xcheck
   step reset-check-fails make xcheck-bad
 
@@ -159,6 +160,7 @@ group_a0-checks() {
   step a0-layout-proof-check-fails make a0-equiv-bad
   step a0-spares make a0-spares
   step a0-scan-shift make scan-shift SCAN_STAGE=eco_a0
+  step a0-metal-gaps make metal-gaps GAPS_GDS=build/dba_sched/eco_a0/dba_sched.gds
   step a0-views make views VIEW_STAGE=eco_a0
   step a0-lef-keepout make check-lef VIEW_STAGE=eco_a0
   step lef-check-fails make check-lef-bad VIEW_STAGE=eco_a0
@@ -170,11 +172,12 @@ group_a0-checks() {
   step b0-spares-check-fails make b0-spares-bad
   step b0-rename-check-fails make b0-rename-bad
   step b0-scan-shift make scan-shift SCAN_STAGE=eco
+  step b0-metal-gaps make metal-gaps GAPS_GDS=build/dba_sched/eco/dba_sched.gds
   step b0-reset-xcheck make xcheck XCHECK_NETLIST=build/dba_sched/eco/dba_sched.v
 }
 
 # The sign-off bench, then the 1.0 GHz grade through placement, its proofs,
-# early check, floorplan rules, pins, constraints and feed points
+# early check, floorplan rules, supply grid gaps, pins, constraints and feed points
 group_bench-g1000() {
   step bench verdict build/ci/bench.log \
     signoff run signoff/dba_sched.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
@@ -185,6 +188,7 @@ group_bench-g1000() {
   step g1000-early verdict build/ci/g1000-early.log \
     signoff run signoff/dba_sched_g1000.toml --early build/g1000/place/dba_sched.def --out build/signoff/ci-g1000-early
   step g1000-floorplan make g1000-check-floorplan
+  step g1000-grid-gaps bash -c 'make g1000-place-gds && make metal-gaps GAPS_GDS=build/g1000/place/dba_sched.gds'
   step g1000-pins make g1000-check-pins
   step g1000-pins-check-fails make g1000-check-pins-bad
   step g1000-constraints bash -c 'make grade-sdc-built && cmp build/g1000/sdc/dba_sched_g1000.sdc constraints/dba_sched_g1000.sdc'
@@ -204,6 +208,7 @@ group_compact-b0() {
   step compact-early verdict build/ci/compact-early.log \
     signoff run signoff/dba_sched_compact.toml --early build/compact/place/dba_sched.def --out build/signoff/ci-compact-early
   step compact-floorplan make compact-check-floorplan
+  step compact-grid-gaps bash -c 'make compact-place-gds && make metal-gaps GAPS_GDS=build/compact/place/dba_sched.gds'
   step compact-pins make compact-check-pins
   step compact-pins-check-fails make compact-check-pins-bad
   step compact-feed-points bash -c 'make compact-feed-built && cmp build/compact/feed/dba_sched.feed.toml signoff/dba_sched_compact.feed.toml'
@@ -237,6 +242,7 @@ group_f6() {
   step f6-early verdict build/ci/f6-early.log \
     signoff run signoff/dba_sched_f6.toml --early build/f6/place/dba_sched.def --out build/signoff/ci-f6-early
   step f6-floorplan make f6-check-floorplan
+  step f6-grid-gaps bash -c 'make f6-place-gds && make metal-gaps GAPS_GDS=build/f6/place/dba_sched.gds'
   step f6-pins make f6-check-pins
   step f6-pins-check-fails make f6-check-pins-bad
   step f6-feed-points bash -c 'make f6-feed-built && cmp build/f6/feed/dba_sched.feed.toml signoff/dba_sched_f6.feed.toml'
@@ -276,6 +282,7 @@ group_c0-layout() {
   step c0-spares-check-fails make c0-spares-bad
   step c0-paths make c0-paths
   step c0-scan-shift make scan-shift SCAN_STAGE=eco_c0
+  step c0-metal-gaps make metal-gaps GAPS_GDS=build/dba_sched/eco_c0/dba_sched.gds
   step c0-reset-xcheck make xcheck XCHECK_NETLIST=build/dba_sched/eco_c0/dba_sched.v
   step c0-spare-map listed_miss c0-spare-map clock-minimum build/ci/c0-spare-map.log \
     make spare-map SPARE_STAGE=eco_c0 SPARE_IN_USE=1

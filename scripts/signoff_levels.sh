@@ -78,6 +78,7 @@ if $make_command gds a0-eco-gds feed-built a0-sources a0-synth; then
   own slvt $make_command check-slvt SLVT_DEF=build/dba_sched/eco_a0/dba_sched.def
   own keepout $make_command check-keepout KEEPOUT_DEF=build/dba_sched/eco_a0/dba_sched.def
   own clock-report $make_command clock-report CLOCK_STAGE=eco_a0
+  own metal-gaps $make_command metal-gaps GAPS_GDS=build/dba_sched/eco_a0/dba_sched.gds
   own a0-spares $make_command a0-spares
   own lef-keepout bash -c "$make_command views VIEW_STAGE=eco_a0 && $make_command check-lef VIEW_STAGE=eco_a0"
 else
@@ -95,6 +96,7 @@ if $make_command eco-gds b0-sources b0-synth; then
   own b0-xor $make_command b0-xor
   own b0-scan-shift $make_command scan-shift SCAN_STAGE=eco
   own b0-reset-xcheck $make_command xcheck XCHECK_NETLIST=build/dba_sched/eco/dba_sched.v
+  own b0-metal-gaps $make_command metal-gaps GAPS_GDS=build/dba_sched/eco/dba_sched.gds
   own b0-lef-keepout bash -c "$make_command views VIEW_STAGE=eco && $make_command check-lef VIEW_STAGE=eco"
 else
   not_judged dba_sched-b0 "the B0 metal change did not build"
@@ -116,6 +118,7 @@ if $make_command c0-eco-gds c0-sources c0-synth; then
   own c0-slvt $make_command check-slvt SLVT_DEF=build/dba_sched/eco_c0/dba_sched.def
   own c0-keepout $make_command check-keepout KEEPOUT_DEF=build/dba_sched/eco_c0/dba_sched.def
   own c0-clock-report $make_command clock-report CLOCK_STAGE=eco_c0
+  own c0-metal-gaps $make_command metal-gaps GAPS_GDS=build/dba_sched/eco_c0/dba_sched.gds
   own c0-lef-keepout bash -c "$make_command views VIEW_STAGE=eco_c0 && $make_command check-lef VIEW_STAGE=eco_c0"
 else
   not_judged dba_sched-c0 "the C0 metal change did not build"
@@ -136,6 +139,7 @@ if $make_command pin-list-built grade-sdc-built && $make_command g1000-hold-eco-
   own g1000-slvt $make_command g1000-check-slvt SLVT_DEF=build/g1000/eco_hold/dba_sched.def
   own g1000-keepout $make_command g1000-check-keepout KEEPOUT_DEF=build/g1000/eco_hold/dba_sched.def
   own g1000-clock-report $make_command g1000-clock-report CLOCK_STAGE=eco_hold
+  own g1000-metal-gaps $make_command metal-gaps GAPS_GDS=build/g1000/eco_hold/dba_sched.gds
   own g1000-lef-keepout bash -c "$make_command g1000-views && $make_command g1000-check-lef"
 else
   not_judged dba_sched-g1000 "the grade's layout did not build"
@@ -156,6 +160,7 @@ if $make_command pin-list-built && $make_command compact-hold-eco-gds compact-fe
   own compact-slvt $make_command compact-check-slvt SLVT_DEF=build/compact/eco_hold/dba_sched.def
   own compact-keepout $make_command compact-check-keepout KEEPOUT_DEF=build/compact/eco_hold/dba_sched.def
   own compact-clock-report $make_command compact-clock-report CLOCK_STAGE=eco_hold
+  own compact-metal-gaps $make_command metal-gaps GAPS_GDS=build/compact/eco_hold/dba_sched.gds
   own compact-hold-cells $make_command compact-hold-cells
   own compact-lef-keepout bash -c "$make_command compact-views && $make_command compact-check-lef"
 else
@@ -176,6 +181,7 @@ if $make_command pin-list-built && $make_command f6-gds f6-feed-built; then
   own f6-slvt $make_command f6-check-slvt SLVT_DEF=build/f6/route/dba_sched.def
   own f6-keepout $make_command f6-check-keepout KEEPOUT_DEF=build/f6/route/dba_sched.def
   own f6-clock-report $make_command f6-clock-report CLOCK_STAGE=route
+  own f6-metal-gaps $make_command metal-gaps GAPS_GDS=build/f6/route/dba_sched.gds
   own f6-hold-cells $make_command f6-hold-cells
   own f6-lef-keepout bash -c "$make_command f6-views && $make_command f6-check-lef"
 else
