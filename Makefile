@@ -655,10 +655,10 @@ $(GRADE_SDC_BUILT): scripts/grade_sdc.py constraints/dba_sched.sdc
 grade-sdc: $(GRADE_SDC_BUILT)
 	cp $(GRADE_SDC_BUILT) constraints/dba_sched_g1000.sdc
 
-# Whole sign-off of the grade alone: its stages to GDS, the sign-off command,
-# then own checks
+# Whole sign-off of the grade alone: its stages to GDS and B0's sources,
+# whose bench its design names, the sign-off command, then own checks
 g1000-signoff: pin-list-built grade-sdc-built
-	$(MAKE) g1000-hold-eco-gds g1000-feed-built
+	$(MAKE) g1000-hold-eco-gds g1000-feed-built b0-sources
 	$(MAKE) g1000-signoff-run
 	$(MAKE) g1000-own-checks
 
@@ -825,7 +825,7 @@ compact-check-floorplan-bad: $(RESULTS_DIR)/place/$(TOP).def
 # command, then own checks. Its configuration shares the 850 MHz settings,
 # which compare A0's committed feed points too, so A0's are built as well.
 compact-signoff:
-	$(MAKE) compact-hold-eco-gds compact-feed-built feed-built
+	$(MAKE) compact-hold-eco-gds compact-feed-built feed-built b0-sources
 	$(MAKE) compact-signoff-run
 	$(MAKE) compact-own-checks
 
@@ -1006,7 +1006,7 @@ f6-check-floorplan-bad: $(RESULTS_DIR)/place/$(TOP).def
 # command, then own checks
 .PHONY: f6-signoff f6-signoff-run f6-own-checks f6-ir-phases
 f6-signoff:
-	$(MAKE) f6-gds f6-feed-built feed-built
+	$(MAKE) f6-gds f6-feed-built feed-built f6-sources
 	$(MAKE) f6-signoff-run
 	$(MAKE) f6-own-checks
 
