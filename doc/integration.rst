@@ -315,13 +315,10 @@ with the database, the spare map and both proofs, in
 (``constraints/dba_sched_g1000.sdc``) are A0's with the 1,000 ps period,
 and scan ports kept at 470 ps in function.
 
-Figures of the grade are from its layout of the mended RTL (run 030,
-commit 1684059) with hold repaired by ECO on the routed database and
-signed off in run 034 (commit aed596a), and its phase figures of IR drop
-from run 036 on that layout (equal to run 032's on the routed stage before
-the ECO, which added 197 delay cells). Release 1.6 (run 035,
-commit 669fc7a) built it again from an empty build, byte-identical, and
-signed it off with the release bars.
+Figures of the grade are from its layout of the mended RTL with hold
+repaired by ECO on the routed database and its M8 strap ends drawn over
+the via pads (run 037, commit 92553c4), signed off in run 037, with its
+phase figures of IR drop from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -331,13 +328,13 @@ signed it off with the release bars.
    * - Core clock
      - 1,000 ps; 10 ns in scan shift
    * - Setup slack at SS
-     - +84.9 ps, +212.9 ps at FF
+     - +84.1 ps, +212.9 ps at FF
    * - Hold slack at SS and FF
      - +22.9 ps at SS, +7.8 ps at FF, beyond the 8 ps uncertainty (aim 6 ps at both)
    * - Power, workload at TT (estimate)
      - 48.8 mW (A0: 41.9 mW at 850 MHz)
    * - Static IR drop, 50 um checkerboard, VSS at the origin
-     - VDD 1.78%, VSS 1.88% (A0: 1.55% and 2.66%)
+     - VDD 1.78%, VSS 1.87% (A0: 1.55% and 2.66%)
    * - ``clk`` skew, SS
      - 15.4 ps over 8,235 registers; insertion 236.0 to 251.4 ps, mean 244.0 ps; ``pclk`` 9.1 ps over 101, mean 128.0 ps
    * - Macro clock advance
@@ -356,9 +353,9 @@ clock pins. The level-7 heap macros, which drop most, stand on top of heap
 level 8 under the bump column at x = 150 um, between a VDD bump at (150, 0)
 and a VSS bump at (150, 50): the grade's drop depends on those two bumps
 more than A0's does, so the chip's bump plan must keep them. At other bump
-phases (run 036) the grade holds 3% on both rails wherever the bump rows
+phases (run 037) the grade holds 3% on both rails wherever the bump rows
 lie on the die's south edge (dy = 0 or 50 um, any dx), and reaches 3.03 to
-3.26% on one rail at every phase with dy = 25 or 75 um. The placement rule
+3.25% on one rail at every phase with dy = 25 or 75 um. The placement rule
 is A0's: each copy's south edge on a row of bumps. The macros are
 clocked about 60 ps ahead of the registers, as in A0. The port budgets in
 ps are A0's, so the chip's logic at the ports keeps its budgets; only the

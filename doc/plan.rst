@@ -538,7 +538,14 @@ M8. M9 straps are 0.48 um wide at a 1.2 um pitch for each net and are the
 block's supply pins. M8 runs parallel to the rails, so over the cell rows a
 0.144 um M8 strap sits on every rail, on that rail's own net, and blocks no
 other rail's stack. Over the macros, where there are no rails, 0.264 um M8
-straps lie on the macros' M4 stripes. Two-column via stacks from M9 land on
+straps lie on the macros' M4 stripes. Where a via stack's M8 pad reaches
+past the end of an M8 strap, or ends within the spacing of a macro strap,
+the strap is drawn over the pad, so that no step or gap under the kit's
+bars is left (the grade and both derivatives; A0's grid has no such pad).
+``make metal-gaps`` measures every M8 and M9 gap over the whole layout
+against the kit's bars by edge length (40 nm, 43 nm beside an edge shorter
+than 80 nm, 46 nm between two such edges), which sign-off's deck counts
+only along runs of 80 nm or longer and in sampled windows. Two-column via stacks from M9 land on
 every macro's M4 supply stripes at every crossing, about 700 for each net on
 a 256x64 macro and about 90 on a 64x28 one. The IR-drop limit of 3% per rail
 is the block's share. IR drop is judged with
@@ -702,7 +709,14 @@ next to the map's other buffer moves west of the column. The drop falls to
 about 1.8% on VDD and 1.9% on VSS. On the layout chosen the stack took the
 VSS drop from 3.10% to 1.88% (runs 013 and 014). The grid itself (M9 straps 0.48 um at a
 1.2 um pitch for each net, M8 over every rail and macro stripe) is already
-as dense as the spacing rules allow, so it is A0's.
+as dense as the spacing rules allow, so it is A0's, with the derivatives'
+two corrections at strap ends (``PDN_M8_STRAP_ENDS`` and
+``PDN_MACRO_STRAP_PADS``). Beside the grade's macro column an M9 strap
+straddles the ends of the core's M8 straps, at x = 71.936 and 159.702 um,
+where pdngen draws the via pad 32 and 7 nm past the strap's end, and level
+8's stacks stand 0.2 um inside its west edge, where their M8 pads end 8 nm
+from the macro straps. Drawn without the corrections, these broke the
+kit's 40 nm feature length and 43 nm spacing at short edges (run 037).
 
 Floorplan and clock
 ~~~~~~~~~~~~~~~~~~~
@@ -871,8 +885,9 @@ every rail and on the macros' M4 stripes. In the narrower channels a via
 stack's M8 pad can fall within the spacing of a macro strap's end, which
 the router reported as 165 M8 spacing and step violations at the burst
 table and map buffer 1. The macro straps of the derivative therefore
-extend over such pads (``PDN_MACRO_STRAP_PADS``). The released levels'
-grids are drawn as before.
+extend over such pads (``PDN_MACRO_STRAP_PADS``), as do the grade's. A0's
+grid, which B0 and C0 keep, has no pad within reach of a strap's end and
+is drawn without it.
 
 Power stays about 42 mW (36 mW in the macros). The fakeram Liberty gives
 each macro about 2.3 mW at 850 MHz, at least the specification's

@@ -319,6 +319,17 @@ commit it ran on.
      - not run
      - not run
      - not read
+   * - `037 <037-grade-grid-gaps.rst>`_
+     - The grade's M8 strap ends drawn over the via pads; own check
+       ``metal-gaps``; route stages stop on the router's violations; the
+       grade signed off with ``--record``, drc on seeds 53 and 1 to 6, IR
+       phases
+     - +84.1 (grade)
+     - 0
+     - +7.8 (FF); +22.9 at SS
+     - 0
+     - 0 (router 0, was 408 on M8); metal-gaps 0, was 28
+     - 5,079.1
 
 Releases
 --------

@@ -79,7 +79,7 @@ dba_sched-g1000,hold_slack_ns,0.007769
 dba_sched-g1000,max_delays_ns,11
 dba_sched-g1000,period_ns,1
 dba_sched-g1000,power_mw,48.8472
-dba_sched-g1000,setup_slack_ns,0.084884
+dba_sched-g1000,setup_slack_ns,0.084116
 dba_sched-g1000,synth_cells,22164
 dba_sched-g1000,timed_endpoints,35514
 dba_sched-g1000,wire_length_um,220480

@@ -8,15 +8,15 @@
 
 ## Targets and results
 
-A figure comes from its column's run unless its cell names another. Run 030 laid out the grade and both derivatives again and made A0's mend, and run 031 signed them off on the sources of commit 1684059. Release 1.5 (run 033) rebuilt all six levels from an empty build on commit `0202eba`, byte-identical to runs 030 and 031, and passed each with `--release`. Run 034 (commit `aed596a`) repaired the grade's and the compact derivative's hold by ECO on their routed databases and signed both off again; their figures come from it. Release 1.6 (run 035) rebuilt those two levels from an empty build on commit `669fc7a`, byte-identical to run 034, and passed both with `--release`. "A0's" marks a figure that a metal-only level shares with A0. A dash marks a figure not given for that level.
+A figure comes from its column's run unless its cell names another. Run 030 laid out the grade and both derivatives again and made A0's mend, and run 031 signed them off on the sources of commit 1684059. Release 1.5 (run 033) rebuilt all six levels from an empty build on commit `0202eba`, byte-identical to runs 030 and 031, and passed each with `--release`. Run 034 (commit `aed596a`) repaired the grade's and the compact derivative's hold by ECO on their routed databases and signed both off again; their figures come from it. Release 1.6 (run 035) rebuilt those two levels from an empty build on commit `669fc7a`, byte-identical to run 034, and passed both with `--release`. Run 037 (commit `92553c4`) drew the grade's M8 strap ends over the via pads and signed the grade off again; the grade's figures come from it. "A0's" marks a figure that a metal-only level shares with A0. A dash marks a figure not given for that level.
 
 | Target | A0 | B0 | C0 | Grade | Compact | Six-level |
 |---|---|---|---|---|---|---|
-| Layout, commit, run | frozen RTL, mend `1684059`, 030 | on A0's, `1684059`, 030 | on B0's, `1684059`, 030 | `1684059`, 030; hold ECO `aed596a`, 034 | `1684059`, 030; hold ECO `aed596a`, 034 | `1684059`, 030 |
-| Sign-off, run | `SIGNOFF PASS`, 31 passed with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 30 with `--release` (035) | `SIGNOFF PASS`, 30 with `--release` (035) | `SIGNOFF PASS`, 30 with `--release` (033); not signed off, hold-cell aim missed |
-| Releases | 1.5 (`0202eba`, 033); before the mend 1.0 to 1.4 (`7a1325d`, 028) | 1.5; 1.0 to 1.4 | 1.5; 1.4 | 1.6 (`669fc7a`, 035); before the hold ECO 1.1 to 1.5 | 1.6; before the hold ECO 1.2 to 1.5 | 1.5; 1.3, 1.4 |
+| Layout, commit, run | frozen RTL, mend `1684059`, 030 | on A0's, `1684059`, 030 | on B0's, `1684059`, 030 | `1684059`, 030; hold ECO `aed596a`, 034; M8 strap ends `c8a26f8`, 037 | `1684059`, 030; hold ECO `aed596a`, 034 | `1684059`, 030 |
+| Sign-off, run | `SIGNOFF PASS`, 31 passed with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 29 (037) | `SIGNOFF PASS`, 30 with `--release` (035) | `SIGNOFF PASS`, 30 with `--release` (033); not signed off, hold-cell aim missed |
+| Releases | 1.5 (`0202eba`, 033); before the mend 1.0 to 1.4 (`7a1325d`, 028) | 1.5; 1.0 to 1.4 | 1.5; 1.4 | 1.6 (`669fc7a`, 035), with the M8 faults; before the hold ECO 1.1 to 1.5 | 1.6; before the hold ECO 1.2 to 1.5 | 1.5; 1.3, 1.4 |
 | Core clock at SS, 0.63 V, 100 C | 1,176 ps | 1,176 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps |
-| Setup slack SS / FF, >= 0 (35 ps, 5% OCV) | +112.3 / +334.2 ps | +111.8 / +335.0 ps | +111.9 / +334.4 ps | +84.9 / +212.9 ps | +116.7 / +325.0 ps | +182.4 / +358.9 ps |
+| Setup slack SS / FF, >= 0 (35 ps, 5% OCV) | +112.3 / +334.2 ps | +111.8 / +335.0 ps | +111.9 / +334.4 ps | +84.1 / +212.9 ps | +116.7 / +325.0 ps | +182.4 / +358.9 ps |
 | Hold slack SS / FF, >= 0 (8 ps); aims 6 ps at both, derivatives A0's too | +22.7 / +5.6 ps, FF aim missed | +22.7 / +5.4 ps, FF aim missed | +22.7 / +5.4 ps, FF aim missed | +22.9 / +7.8 ps | +27.2 / +7.4 ps | +23.7 / +8.0 ps |
 | Die, <= 25,552 um2 (compact 20,000) | 200.502 x 127.44 um, 25,552 um2 | A0's | A0's | A0's | 176.904 x 112.32 um, 19,870 um2 | 172.422 x 108.0 um, 18,622 um2 (limit 19,000) |
 | Core, utilization (54%, compact 70%) | 196.182 x 123.12 um, 54.0%, routed 57.2% | A0's | A0's | A0's core, routed 57.1% | 172.584 x 108.0 um, 70.0%, routed 73.1% | 168.102 x 103.68 um, 70.0%, routed 73.1% |
@@ -26,8 +26,8 @@ A figure comes from its column's run unless its cell names another. Run 030 laid
 | Scan, shift 100 MHz | 8 chains, 8,343 flops, longest 1,179 (012) | shifted | shifted | shifted | shifted | shifted |
 | Map cycles, <= 600 | 533 | 533 | 533 | 531 | 533 | 533 |
 | Power at TT, estimate | 41.9 mW | 41.9 mW | 41.9 mW | 48.8 mW | 41.9 mW | 46.4 mW |
-| IR VDD / VSS, signed-off phase, <= 3% | 1.55 / 2.66% | 1.55 / 2.66% | 1.55 / 2.66% | 1.78 / 1.88% | 1.49 / 1.79% | 1.70 / 2.38% |
-| IR at other phases | <= 3.17 / 3.35% (018) | A0's | A0's | <= 3.20 / 3.26% (036) | <= 3.11 / 3.13% (036) | <= 3.34 / 3.66% (032) |
+| IR VDD / VSS, signed-off phase, <= 3% | 1.55 / 2.66% | 1.55 / 2.66% | 1.55 / 2.66% | 1.78 / 1.87% | 1.49 / 1.79% | 1.70 / 2.38% |
+| IR at other phases | <= 3.17 / 3.35% (018) | A0's | A0's | <= 3.20 / 3.25% (037) | <= 3.11 / 3.13% (036) | <= 3.34 / 3.66% (032) |
 | SLVT, <= 32% | 0.8% | 0.8% | 0.8% | 0.8% | 0.8% | 1.1% |
 | Spares, >= 2%, reach <= 15 um | 1,087 left (13 used by the mend), 3.74%, 13.24 um | — | 1,051 left, 3.62%, 13.24 um | 3.82%, 13.15 um | 4.19%, 13.26 um | 4.94%, 12.59 um |
 | Spare flip-flops clk / pclk, >= 8 each | 132 / 2, missed | A0's, missed | 129 / 2 unused, missed | 111 / 9 | 144 / 9 | 169 / 11 |
@@ -51,6 +51,7 @@ Closed:
 - IR drop at other bump phases on the new layouts (run 032): within 0.02% of the earlier layouts' figures; on the grade's and the compact derivative's layouts after the hold ECO (run 036) equal to run 032's.
 - Release 1.6 (commit `669fc7a`, run 035) holds the grade and the compact derivative with hold repaired by ECO: `SIGNOFF PASS` with `--release` on both from an empty build, own checks 25 passed, 0 failed. A0, B0, C0 and the six-level derivative stay in release 1.5.
 - Hold aims (run 034): every level's sign-off report is held to the plan's 6 ps of hold slack at SS and FF, and the derivatives' to A0's hold slack too (`make hold-aims`). The grade (+4.1 ps at FF before) and the compact derivative (+18.2 ps at SS against A0's +22.7 ps before) repair hold by ECO on their routed databases (stage `eco_hold`) and meet both aims, with 197 and 1 delay cells added.
+- The grade's M8 grid (run 037): release 1.6's grade left via pads 32 and 7 nm past M8 strap ends at x = 71.936 and 159.702 um (380 minimum-step markers of the router; the kit's feature length is 40 nm) and 8 nm from level 8's macro straps at 28 places (the kit asks 43 nm), 408 router violations in all, which sign-off's seeded deck passed. The grade now draws the strap ends over the pads as both derivatives do, the router leaves 0 violations, and it passes sign-off (`SIGNOFF PASS`, 29 passed, commit `92553c4`). Route and ECO stages now stop on any violation the router leaves, and `make metal-gaps` measures every M8 and M9 gap of a level's GDS against the kit's bars by edge length; it passes on all six levels and fails on release 1.6's grade.
 - The specification, design review table, RTL, bench, constraints, layout flow to GDS, hand-off views and own checks.
 - The RTL of commit a031b57 is frozen. A change needs a reason from a report, a review or a failing test, and is a patch: A0's mend in `eco/a0/`, B0's changes in `eco/b0/`, C0's in `eco/c0/`.
 
@@ -62,8 +63,7 @@ Open:
 - IR drop at other bump phases: every level holds 3% when the bump rows lie on the die's south edge (dy = 0 or 50 um), and exceeds it on one rail or both at every phase with dy = 25 or 75 um: A0 by up to 0.35% (run 018), the grade by 0.26%, the compact derivative by 0.13%, which misses its aim of 3% at every phase (run 036, on their layouts after the hold ECO), and the six-level derivative by 0.66% (run 032, on its layout of run 030). The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
 - The kit's technology LEF has no OVERLAP layer, so the abstract's outline stays a rectangle. The chip places the process monitor in the corner as fixed cells, where the block obstructs M6 and above only.
 - The written SDC gives each `clk` budget a spare flip-flop's clock pin as reference pin on A0, B0, C0 and both derivatives (integration notes, section "Clocks"), so the chip must keep the spare cells in the netlist it times.
-- The grade's router report lists 408 violations on M8 around VSS vias (run 030), which sign-off's routing and drc checks pass.
-- On every level, drc ran on seeded windows only, lvs traced metal only (ASAP7 has no LVS deck), and no flat chip timing was run.
+- On every level, drc ran on seeded windows only (55 of 273 on the grade; seeds 53 and 1 to 6 also passed on it, run 037), lvs traced metal only (ASAP7 has no LVS deck), and no flat chip timing was run. The router's own rules and `make metal-gaps` read the whole die; sign-off's deck counts M8 and M9 spacing only along runs of 80 nm or longer, which `make metal-gaps` stands in for at short edges.
 - One mutant of sign-off's draw survives on the six-level derivative (level 4 node 4's record without its reset, runs 021 and 031). By reasoning it cannot be seen at the ports, since the core reset spans at least two clock edges.
 
 ## Use
@@ -89,6 +89,7 @@ The machine's `signoff` command is the project's sign-off and a tool the project
 | `make g1000-TARGET`, `compact-TARGET`, `f6-TARGET` | A stage or check in `build/g1000/`, `build/compact/` or `build/f6/` |
 | `make hold-cells`, `scan-links` | Hold cells by path, scan links by clock leaf |
 | `make hold-aims HOLD_AIMS_LEVEL=NAME` | A level's sign-off hold slack against the plan's hold aims |
+| `make metal-gaps GAPS_GDS=FILE` | M8 and M9 gaps of a GDS at short edges against the kit's bars, over the whole layout |
 | `make g1000-hold-eco`, `compact-hold-eco` | Hold repair by ECO on the routed database (stage `eco_hold`) |
 | `make ir-phases`, `g1000-ir-phases`, `compact-ir-phases`, `f6-ir-phases` | IR drop at each 25 um phase (16 minutes a run) |
 | `make pin-list`, `grade-sdc` | The grade's pins and constraints from A0's |
