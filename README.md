@@ -64,7 +64,7 @@ Open:
 - The kit's technology LEF has no OVERLAP layer, so the abstract's outline stays a rectangle. The chip places the process monitor in the corner as fixed cells, where the block obstructs M6 and above only.
 - The written SDC gives each `clk` budget a spare flip-flop's clock pin as reference pin on A0, B0, C0 and both derivatives (integration notes, section "Clocks"), so the chip must keep the spare cells in the netlist it times.
 - Sign-off's drc deck holds M8 and M9 spacing only along runs of 80 nm or longer (its S.2 rule selects no shape and its S.3 markers are not judged), so gaps at short edges pass it. This stays open as a 'tool:' row in `signoff/pending` (`signoff-deck:m8-m9-short-gaps`), and the own check `make metal-gaps` stands in on the whole die of every level (run 037).
-- On every level, drc ran on seeded windows only (55 of 273 on the grade; seeds 53 and 1 to 6 also passed on it, run 037), lvs traced metal only (ASAP7 has no LVS deck), and no flat chip timing was run. The router's own rules and `make metal-gaps` read the whole die; sign-off's deck counts M8 and M9 spacing only along runs of 80 nm or longer, which `make metal-gaps` stands in for at short edges.
+- On every level, drc ran on seeded windows only (55 of 273 on the grade; seeds 53 and 1 to 6 also passed on it, run 037), lvs traced metal only (ASAP7 has no LVS deck), and no flat chip timing was run. The router's own rules, on which the route and ECO stages now stop, and `make metal-gaps` read the whole die.
 - One mutant of sign-off's draw survives on the six-level derivative (level 4 node 4's record without its reset, runs 021 and 031). By reasoning it cannot be seen at the ports, since the core reset spans at least two clock edges.
 
 ## Use
