@@ -330,6 +330,15 @@ commit it ran on.
      - 0
      - 0 (router 0, was 408 on M8); metal-gaps 0, was 28
      - 5,079.1
+   * - `038 <038-release-1.7.rst>`_
+     - Release 1.7, the grade with its M8 strap ends over the via pads,
+       with ``--release`` from an empty build
+     - +84.1 (grade)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 (router 0)
+     - as recorded
 
 Releases
 --------
@@ -337,7 +346,8 @@ Releases
 Each release was taken from a clean checkout of its source commit through
 the whole sign-off from an empty build, with ``--release``, and handed
 over; release 1.6 took only the two levels that changed, each through its
-own whole sign-off and own checks, and the other four stay in release 1.5.
+own whole sign-off and own checks, and the other four stay in release 1.5;
+release 1.7 took only the grade in the same way.
 The date is that of the commit that added the release's record.
 
 .. list-table::
@@ -391,3 +401,9 @@ The date is that of the commit that added the release's record.
      - `035 <035-release-1.6.rst>`_
      - 1.0 GHz grade and compact derivative, with hold repaired by ECO
      - ``SIGNOFF PASS`` on the grade (30 passed) and the compact derivative (30), own checks 25 passed, 0 failed
+   * - 1.7
+     - 2026-12-26
+     - 293fa49
+     - `038 <038-release-1.7.rst>`_
+     - 1.0 GHz grade, with its M8 strap ends drawn over the via pads
+     - ``SIGNOFF PASS`` on the grade (30 passed), own checks 14 passed, 0 failed

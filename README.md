@@ -8,13 +8,13 @@
 
 ## Targets and results
 
-A figure comes from its column's run unless its cell names another. Run 030 laid out the grade and both derivatives again and made A0's mend, and run 031 signed them off on the sources of commit 1684059. Release 1.5 (run 033) rebuilt all six levels from an empty build on commit `0202eba`, byte-identical to runs 030 and 031, and passed each with `--release`. Run 034 (commit `aed596a`) repaired the grade's and the compact derivative's hold by ECO on their routed databases and signed both off again; their figures come from it. Release 1.6 (run 035) rebuilt those two levels from an empty build on commit `669fc7a`, byte-identical to run 034, and passed both with `--release`. Run 037 (commit `92553c4`) drew the grade's M8 strap ends over the via pads and signed the grade off again; the grade's figures come from it. "A0's" marks a figure that a metal-only level shares with A0. A dash marks a figure not given for that level.
+A figure comes from its column's run unless its cell names another. Run 030 laid out the grade and both derivatives again and made A0's mend, and run 031 signed them off on the sources of commit 1684059. Release 1.5 (run 033) rebuilt all six levels from an empty build on commit `0202eba`, byte-identical to runs 030 and 031, and passed each with `--release`. Run 034 (commit `aed596a`) repaired the grade's and the compact derivative's hold by ECO on their routed databases and signed both off again; their figures come from it. Release 1.6 (run 035) rebuilt those two levels from an empty build on commit `669fc7a`, byte-identical to run 034, and passed both with `--release`. Run 037 (commit `92553c4`) drew the grade's M8 strap ends over the via pads and signed the grade off again; the grade's figures come from it. Release 1.7 (run 038) rebuilt the grade from an empty build on commit `293fa49`, byte-identical to run 037, and passed it with `--release`. "A0's" marks a figure that a metal-only level shares with A0. A dash marks a figure not given for that level.
 
 | Target | A0 | B0 | C0 | Grade | Compact | Six-level |
 |---|---|---|---|---|---|---|
 | Layout, commit, run | frozen RTL, mend `1684059`, 030 | on A0's, `1684059`, 030 | on B0's, `1684059`, 030 | `1684059`, 030; hold ECO `aed596a`, 034; M8 strap ends `c8a26f8`, 037 | `1684059`, 030; hold ECO `aed596a`, 034 | `1684059`, 030 |
-| Sign-off, run | `SIGNOFF PASS`, 31 passed with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 29 (037) | `SIGNOFF PASS`, 30 with `--release` (035) | `SIGNOFF PASS`, 30 with `--release` (033); not signed off, hold-cell aim missed |
-| Releases | 1.5 (`0202eba`, 033); before the mend 1.0 to 1.4 (`7a1325d`, 028) | 1.5; 1.0 to 1.4 | 1.5; 1.4 | 1.6 (`669fc7a`, 035), with the M8 faults; before the hold ECO 1.1 to 1.5 | 1.6; before the hold ECO 1.2 to 1.5 | 1.5; 1.3, 1.4 |
+| Sign-off, run | `SIGNOFF PASS`, 31 passed with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 31 with `--release` (033) | `SIGNOFF PASS`, 30 with `--release` (038) | `SIGNOFF PASS`, 30 with `--release` (035) | `SIGNOFF PASS`, 30 with `--release` (033); not signed off, hold-cell aim missed |
+| Releases | 1.5 (`0202eba`, 033); before the mend 1.0 to 1.4 (`7a1325d`, 028) | 1.5; 1.0 to 1.4 | 1.5; 1.4 | 1.7 (`293fa49`, 038); 1.6 (`669fc7a`, 035) with the M8 faults; before the hold ECO 1.1 to 1.5 | 1.6; before the hold ECO 1.2 to 1.5 | 1.5; 1.3, 1.4 |
 | Core clock at SS, 0.63 V, 100 C | 1,176 ps | 1,176 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps |
 | Setup slack SS / FF, >= 0 (35 ps, 5% OCV) | +112.3 / +334.2 ps | +111.8 / +335.0 ps | +111.9 / +334.4 ps | +84.1 / +212.9 ps | +116.7 / +325.0 ps | +182.4 / +358.9 ps |
 | Hold slack SS / FF, >= 0 (8 ps); aims 6 ps at both, derivatives A0's too | +22.7 / +5.6 ps, FF aim missed | +22.7 / +5.4 ps, FF aim missed | +22.7 / +5.4 ps, FF aim missed | +22.9 / +7.8 ps | +27.2 / +7.4 ps | +23.7 / +8.0 ps |
@@ -49,9 +49,9 @@ Closed:
 - The grade and both derivatives place at least 8 spare flip-flops on each of `clk` and `pclk` (run 030), and the spare map fails a level with fewer.
 - Release 1.5 (commit `0202eba`, run 033) holds the mended levels: `make signoff SIGNOFF_FLAGS=--release` from an empty build gave `SIGNOFF PASS` on all six and own checks 64 passed, 0 failed, 3 pending (listed below), and `make handover` wrote every level's views and proofs (all 12 EQUIVALENT). Releases 1.0 to 1.4, listed in the runs record (section "Releases"), hold the databases from before the mend.
 - IR drop at other bump phases on the new layouts (run 032): within 0.02% of the earlier layouts' figures; on the grade's and the compact derivative's layouts after the hold ECO (run 036) equal to run 032's.
-- Release 1.6 (commit `669fc7a`, run 035) holds the grade and the compact derivative with hold repaired by ECO: `SIGNOFF PASS` with `--release` on both from an empty build, own checks 25 passed, 0 failed. A0, B0, C0 and the six-level derivative stay in release 1.5.
+- Release 1.6 (commit `669fc7a`, run 035) holds the grade and the compact derivative with hold repaired by ECO: `SIGNOFF PASS` with `--release` on both from an empty build, own checks 25 passed, 0 failed. Its grade has the M8 faults that release 1.7 mends; the compact derivative stays in release 1.6, and A0, B0, C0 and the six-level derivative in release 1.5.
 - Hold aims (run 034): every level's sign-off report is held to the plan's 6 ps of hold slack at SS and FF, and the derivatives' to A0's hold slack too (`make hold-aims`). The grade (+4.1 ps at FF before) and the compact derivative (+18.2 ps at SS against A0's +22.7 ps before) repair hold by ECO on their routed databases (stage `eco_hold`) and meet both aims, with 197 and 1 delay cells added.
-- The grade's M8 grid (run 037): release 1.6's grade left via pads 32 and 7 nm past M8 strap ends at x = 71.936 and 159.702 um (380 minimum-step markers of the router; the kit's feature length is 40 nm) and 8 nm from level 8's macro straps at 28 places (the kit asks 43 nm), 408 router violations in all, which sign-off's seeded deck passed. The grade now draws the strap ends over the pads as both derivatives do, the router leaves 0 violations, and it passes sign-off (`SIGNOFF PASS`, 29 passed, commit `92553c4`). Route and ECO stages now stop on any violation the router leaves, and `make metal-gaps` measures every M8 and M9 gap of a level's GDS against the kit's bars by edge length; it passes on all six levels and fails on release 1.6's grade.
+- The grade's M8 grid (run 037): release 1.6's grade left via pads 32 and 7 nm past M8 strap ends at x = 71.936 and 159.702 um (380 minimum-step markers of the router; the kit's feature length is 40 nm) and 8 nm from level 8's macro straps at 28 places (the kit asks 43 nm), 408 router violations in all, which sign-off's seeded deck passed. The grade now draws the strap ends over the pads as both derivatives do, the router leaves 0 violations, and it passes sign-off (`SIGNOFF PASS`, 29 passed, commit `92553c4`), and with `--release` in release 1.7 (commit `293fa49`, run 038: 30 passed, own checks 14 of 14, byte-identical DEFs; `make handover` wrote every level again, 12 proofs EQUIVALENT). Route and ECO stages now stop on any violation the router leaves, and `make metal-gaps` measures every M8 and M9 gap of a level's GDS against the kit's bars by edge length; it passes on all six levels and fails on release 1.6's grade.
 - The specification, design review table, RTL, bench, constraints, layout flow to GDS, hand-off views and own checks.
 - The RTL of commit a031b57 is frozen. A change needs a reason from a report, a review or a failing test, and is a patch: A0's mend in `eco/a0/`, B0's changes in `eco/b0/`, C0's in `eco/c0/`.
 
