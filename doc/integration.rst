@@ -318,7 +318,10 @@ and scan ports kept at 470 ps in function.
 Figures of the grade are from its layout of the mended RTL with hold
 repaired by ECO on the routed database and its M8 strap ends drawn over
 the via pads (run 037, commit 92553c4), signed off in run 037, with its
-phase figures of IR drop from the same run.
+phase figures of IR drop from the same run. Release 1.7 (run 038, commit
+293fa49) built it again from an empty build, byte-identical, and signed it
+off with the release bars. Release 1.6's grade has M8 steps and gaps under
+the kit's bars at its strap ends and is replaced by it.
 
 .. list-table::
    :header-rows: 1
