@@ -913,16 +913,16 @@ The level-8 column stands at x = 133.4 to 150.1 um, so the level-7 pair
 VDD site at (150, 0), the cure of the grade moved to this die's bumps. At
 x = 100 um the pair would lie farther from VSS than from VDD. The die is
 not a multiple of the 100 um period, so copies on the chip see the bumps at
-other phases. The IR phase study (run 018, and run 032 on the layout of
-the mended RTL) moves the checkerboard over the die in 25 um steps and
-judges each rail at every phase, on the derivative and on A0 and the grade.
-The integration notes give the results.
+other phases. The IR phase study (``make compact-ir-phases``, and its
+twins for A0 and the grade) moves the checkerboard over the die in 25 um
+steps and judges each rail at every phase. The integration notes give the
+results.
 
-The derivative misses one aim, IR drop within 3% at every phase. It
-exceeds 3% by up to 0.13% on one rail at every phase whose bump rows lie
-25 um off the die's south edge (run 018, and run 032 on the layout of the
-mended RTL), as A0 (up to 3.35%) and the grade (up to 3.26%) do. The load that drops most is the stacked pair of
-level-7 heap macros. Spreading it was not tried for release 1.2.
+The derivative misses one aim, IR drop within 3% at every phase: like the
+grade, it exceeds 3% on one rail at every phase whose bump rows lie 25 um
+off the die's south edge, and A0 does at six of those eight. The
+integration notes give each level's figures. The load that drops most is the stacked pair of level-7 heap
+macros. Spreading it was not tried.
 
 Hold cells
 ~~~~~~~~~~
@@ -1156,11 +1156,10 @@ die, each net keeps six bump sites, and the level-6 pair lies between the
 VSS site at (100, 100) and the VDD site at (150, 100). At the signed-off
 phase the drop is 1.70% on VDD (at the level-6 pair) and 2.38% on VSS (at
 heap level 8). No every-phase aim is set for this level (R13). The phase
-study (run 032, on the layout of the mended RTL) holds 3% on both rails at
-every phase whose bump rows lie on the die's south edge (dy = 0 or 50 um,
-any dx), and exceeds it at every phase with rows 25 um off that edge: worst
-VDD 3.34% at (25, 25) um and worst VSS 3.66% at (75, 25) um. The
-integration notes state the placement rule.
+study finds 3% held on both rails at every phase whose bump rows lie on
+the die's south edge (dy = 0 or 50 um, any dx), and exceeded on one rail
+or both at every phase with rows 25 um off that edge. The integration notes give the figures and
+state the placement rule.
 
 .. figure:: ir_f6.png
    :alt: IR drop map of the six-level derivative

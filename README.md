@@ -48,7 +48,6 @@ Closed:
 - The abstract of every level leaves the keep-out open on every layer up to M5 (`make check-lef`), and every level has shift-mode SDC and timing models at SS and FF beside the functional ones.
 - The grade and both derivatives place at least 8 spare flip-flops on each of `clk` and `pclk` (run 030), and the spare map fails a level with fewer.
 - Release 1.5 (commit `0202eba`, run 033) holds the mended levels: `make signoff SIGNOFF_FLAGS=--release` from an empty build gave `SIGNOFF PASS` on all six and own checks 64 passed, 0 failed, 3 pending (listed below), and `make handover` wrote every level's views and proofs (all 12 EQUIVALENT). Releases 1.0 to 1.4, listed in the runs record (section "Releases"), hold the databases from before the mend.
-- IR drop at other bump phases on the new layouts (run 032): within 0.02% of the earlier layouts' figures; on the grade's and the compact derivative's layouts after the hold ECO (run 036) equal to run 032's.
 - Release 1.6 (commit `669fc7a`, run 035) holds the grade and the compact derivative with hold repaired by ECO: `SIGNOFF PASS` with `--release` on both from an empty build, own checks 25 passed, 0 failed. Its grade has the M8 faults that release 1.7 mends; the compact derivative stays in release 1.6, and A0, B0, C0 and the six-level derivative in release 1.5.
 - Hold aims (run 034): every level's sign-off report is held to the plan's 6 ps of hold slack at SS and FF, and the derivatives' to A0's hold slack too (`make hold-aims`). The grade (+4.1 ps at FF before) and the compact derivative (+18.2 ps at SS against A0's +22.7 ps before) repair hold by ECO on their routed databases (stage `eco_hold`) and meet both aims, with 197 and 1 delay cells added.
 - The grade's M8 grid (run 037): release 1.6's grade left via pads 32 and 7 nm past M8 strap ends at x = 71.936 and 159.702 um (380 minimum-step markers of the router; the kit's feature length is 40 nm) and 8 nm from level 8's macro straps at 28 places (the kit asks 43 nm), 408 router violations in all, which sign-off's seeded deck passed. The grade now draws the strap ends over the pads as both derivatives do, the router leaves 0 violations, and it passes sign-off (`SIGNOFF PASS`, 29 passed, commit `92553c4`), and with `--release` in release 1.7 (commit `293fa49`, run 038: 30 passed, own checks 14 of 14, byte-identical DEFs; `make handover` wrote every level again, 12 proofs EQUIVALENT). Route and ECO stages now stop on any violation the router leaves, and `make metal-gaps` measures every M8 and M9 gap of a level's GDS against the kit's bars by edge length; it passes on all six levels and fails on release 1.6's grade.
@@ -60,7 +59,7 @@ Open:
 - A0, B0 and C0 keep A0's placement, with 2 spare flip-flops on `pclk` against the aim of 8 (132 on `clk`), because A0's mend and B0's and C0's metal changes are drawn on it. Their spare maps fail on that rule alone, listed in `signoff/pending`.
 - A0, B0 and C0 miss the aim of 6 ps of hold slack at FF, with +5.6, +5.4 and +5.4 ps, on the APB write data inputs `apb_pwdata[14]` and `[15]`; they keep A0's placement, on which the mend and the metal changes are drawn, and a repair in metal on spare cells was not tried. The rows stand in `signoff/pending`.
 - The six-level derivative misses its own aim of 891 hold cells with 1,104 (run 030), so it is not signed off. The row stands in `signoff/pending`. Its hold slack at SS, +23.7 ps (run 031), now meets A0's +22.7 ps. Its `clk` skew is 29.5 ps against the 30 ps limit.
-- IR drop at other bump phases: every level holds 3% when the bump rows lie on the die's south edge (dy = 0 or 50 um), and exceeds it on one rail or both at every phase with dy = 25 or 75 um: A0 by up to 0.35% (run 018), the grade by 0.26%, the compact derivative by 0.13%, which misses its aim of 3% at every phase (run 036, on their layouts after the hold ECO), and the six-level derivative by 0.66% (run 032, on its layout of run 030). The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
+- IR drop at other bump phases: every level holds 3% when the bump rows lie on the die's south edge (dy = 0 or 50 um), and exceeds it on one rail or both at every phase with dy = 25 or 75 um, except at (50, 25) and (0, 75) um on A0, B0 and C0. The row "IR at other phases" above gives each level's worst figure and its run, each on the level's layout as handed over (A0's from run 018, whose placement and grid the mend keeps), and the integration notes give the phases. The compact derivative therefore misses its aim of 3% at every phase. The chip's bump plan must confirm the signed-off 50 um checkerboard, VSS at the origin, or give its own.
 - The kit's technology LEF has no OVERLAP layer, so the abstract's outline stays a rectangle. The chip places the process monitor in the corner as fixed cells, where the block obstructs M6 and above only.
 - The written SDC gives each `clk` budget a spare flip-flop's clock pin as reference pin on A0, B0, C0 and both derivatives (integration notes, section "Clocks"), so the chip must keep the spare cells in the netlist it times.
 - Sign-off's drc deck holds M8 and M9 spacing only along runs of 80 nm or longer (its S.2 rule selects no shape and its S.3 markers are not judged), so gaps at short edges pass it. This stays open as a 'tool:' row in `signoff/pending` (`signoff-deck:m8-m9-short-gaps`), and the own check `make metal-gaps` stands in on the whole die of every level (run 037).
