@@ -98,4 +98,4 @@ The machine's `signoff` command is the project's sign-off and a tool the project
 | `make check-lef` | The abstract leaves the keep-out open on M1 to M5 |
 | `make handover` | Every level's databases, views and proofs in `build/handover/` |
 
-`make ci` runs sign-off's bench, design and lock checks with coverage and mutants. For each level it runs synthesis and the layout flow through placement (for B0 the metal change on the routed A0, for C0 on B0's), the proofs, `signoff run --early` and the own checks, each own check also on its bad input. The 105 steps run in seven groups side by side, with logs in `build/ci/`. They passed in 631 s on a clean checkout of commit 7ddf1d7 with an empty HOME (`.ci/run`), after the hand-over and beside the last own checks of run 038. A0's and C0's spare maps pass there only while they fail on the listed clock minimum alone. The whole sign-off is not part of it. `build/` is never committed.
+`make ci` runs sign-off's bench, design and lock checks with coverage and mutants. For each level it runs synthesis and the layout flow through placement (for B0 the metal change on the routed A0, for C0 on B0's), the proofs, `signoff run --early` and the own checks, each own check also on its bad input. The 105 steps run in seven groups side by side, with logs in `build/ci/`. They passed in 618 s on a clean checkout of commit 7abd520 with an empty HOME (`.ci/run`), with nothing else running. A0's and C0's spare maps pass there only while they fail on the listed clock minimum alone. The whole sign-off is not part of it. `build/` is never committed.
